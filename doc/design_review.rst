@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each row gives the failing case that was
+shown, how severe it was, the fix now in the specification, and the test or
+run that covers it. Rows R1 to B5 come from the first review of the plan,
+rows C1 to C5 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A lane that only reads, multiplies and adds is a decimation-in-time
+       butterfly. The first IFFT stage, pair (1, 2049) with W^-1, must
+       subtract before it multiplies, and the ramp then scaled the odd
+       address twice and the even address never.
+     - high
+     - Adders before and after the multiplier, each with a bypass. The last
+       IFFT stage scales the sum (even address), the first FFT stage input b
+       (odd address).
+     - model against its floating-point reference (``model/gain.py``);
+       bench runs ``workload``, ``qpsk_2k`` and ``qam16_4k``, bit-exact
+       against the model
+   * - R2
+     - Boosted pilots and TPS carriers entered the derivative as QAM points.
+       In QPSK carrier 0 (4/3 + 0j) became (0.707, +-0.707), about 9% of the
+       ICI source energy wrong.
+     - high
+     - A 2-bit carrier class in the equalizer word (H narrowed to 11 bits).
+       The derivative unit uses the pilot's known value, and write-back keeps
+       pilot and TPS decisions.
+     - model cases with pilots in QPSK, 16-QAM and 64-QAM and the gain table
+       of ``model/gain.py``; bench runs on those cases
+   * - R3
+     - With symbols back to back, ``iter_cycles_4k`` counted queueing (about
+       53,600) while each iteration took 31,233 cycles.
+     - medium
+     - The workload is paced at one symbol per 42,240 cycles, and the bench
+       checks the ITERATION register against the figure.
+     - bench run ``workload``, FIGURE iter_cycles_4k
+   * - R4
+     - An octant has 513 points. k = 512 (45 degrees) folded to index 512,
+       which wrapped to 0, and cos 0 = 1.0 does not fit a signed 16-bit
+       field.
+     - medium
+     - Tables hold angles 1 to 512, and multiples of 90 degrees are exact
+       rotations. One APB window writes both tables.
+     - model and bench use the real table; case ``twiddle_4k``
+   * - R5
+     - Clock gates enabled by their unit's pass alone would stop arrival
+       writes during the FFT, the output stage after write-back and in 8K,
+       and the work RAM during the derivative pass and write-back.
+     - medium
+     - Each gate's enable covers every activity that touches its unit.
+     - gate-level simulation of every bench run; bench run ``pass_8k``
+   * - L1
+     - ``rst_n`` alone while firmware writes: the pclk half waited for a clk
+       half in reset and ``apb_pready`` stayed low. ``presetn`` alone
+       mid-handshake: the clk half saw a toggle and wrote address 0, data 0.
+     - high
+     - Each reset is taken into the other domain, both halves of the
+       handshake are reset while either reset is active, clk-domain accesses
+       during ``rst_n`` answer at once with PSLVERR, and the interface gives
+       the minimum reset length.
+     - bench run ``resets``
+   * - L2
+     - ``bist_start`` during an IFFT switched the macros to their BIST pins,
+       dropped carriers, sent BIST data as valid and left the twiddle tables
+       at zero.
+     - high
+     - The test runs only while stopped. A start at any other time is
+       refused with ``bist_done`` and ``bist_fail`` raised at once. A test
+       clears the twiddle-valid bit, and a start is refused until the tables
+       are loaded again.
+     - bench run ``bist``
+   * - L3
+     - Framing by count: a pause in the stream left symbol 100 waiting for
+       101 and cancelled it against a symbol 200 ms later. ``rst_n`` alone at
+       carrier 1,000 misframed every later symbol.
+     - high
+     - An idle limit ends a symbol that has no successor, and it is sent as
+       it came. The canceller leaves reset stopped with ``eq_ready`` low and
+       acts only at symbol boundaries. The integration notes say that it
+       must be started at a symbol boundary.
+     - bench runs ``control`` (gap beyond the idle limit) and ``resets``
+   * - L4
+     - The ECO's threshold flops were planned on leaves gated by their
+       unit's pass, so a threshold written while stopped never landed.
+     - high for the ECO
+     - Control registers sit on ungated leaves, with room for eight more
+       flops.
+     - ECO bench writes the threshold while stopped and while running
+   * - B1
+     - The south row (three buffers, channel, two work macros, a twiddle
+       table) was 4,261 um against a core of 4,280 to 4,370 um, leaving under
+       20 um for six gaps.
+     - high
+     - Both twiddle tables stand turned at the east edge of the work street,
+       pins west, above and below the demapper pins.
+     - floorplan check in CI (macros legal, orientation, pin sides)
+   * - B2
+     - An SRAM clock advance of 0.6 ns left SRAM input hold at -0.24 ns
+       (DIN) at the slow corner, about 1,300 pins needing delay cells in the
+       pin band.
+     - medium-high
+     - An advance of about 1.0 ns at the slow corner, and any remaining hold
+       fixed with delay cells at the launching flops.
+     - routed timing at the slow and fast corners; hold cells counted in
+       ``runs/``
+   * - B3
+     - The BIST compare at the channel mouth saw a 9.5 ns read plus 3.3 mm of
+       wire, about 11.3 ns against 10.8 ns, on a path that the SRAM Liberty
+       does not time.
+     - high
+     - Compare in the capture flops at the pins, one cycle after the read;
+       BIST clock pins on the ``A_CLK`` net.
+     - sign-off timing of the capture paths; bench run ``bist`` on the
+       netlists
+   * - B4
+     - Most ``VDD!`` shapes of a macro are Metal4 stubs 38.8 um tall at the
+       pin edge (47.0 um on the two-port). Straps spaced for IR drop alone
+       miss them while the IR check still passes.
+     - high
+     - One VDD and one VSS Metal5 strap per macro inside the pin-edge band,
+       placed by geometry.
+     - grid script check of every macro's supply shapes; sign-off grid and
+       LVS
+   * - B5
+     - The cell table was too low: one complex multiplier is about 4,300
+       cells, the output stage about 6,500, and clock-tree and hold cells
+       were missing.
+     - medium
+     - Table rebased to about 32,000 cells; the first synthesis sets the
+       planned size.
+     - first synthesis count in ``runs/``
+   * - C1
+     - The ramp ignored the guard interval. At guard 1/4 the symbols are
+       5,120 samples apart, not 4,224, so one fixed divisor made the ICI
+       estimate 21% too large and capped cancellation near 13.5 dB even with
+       perfect inputs.
+     - high
+     - A guard field in CONTROL, changed only while stopped, selects the ramp
+       constant G = 2^26/(N + G_samples) scaled to 4K.
+     - ``model/gain.py`` at guard 1/32 and 1/4; bench run ``qam16_4k``
+       (guard 1/4)
+   * - C2
+     - "Stopped" was reached when the input closed, while two symbols were
+       still unprocessed or unsent. A constellation change or a memory test
+       then corrupted them.
+     - high
+     - Stopped means input closed, every accepted symbol sent and the FIFO
+       empty. One state serves the status bit and every interlock.
+     - bench run ``control`` (mode change refused until the last word has
+       left)
+   * - C3
+     - A memory test during twiddle loading overwrote the words already
+       written, and software then set the valid bit over a corrupt table.
+     - high
+     - Table writes and starts are refused during a test, and the hardware
+       sets the valid bit only after words 0 to 511 have been written in
+       order since the last test.
+     - bench runs ``twiddle`` and ``bist``
+   * - C4
+     - ``presetn`` during a register write cleared the pclk half's address
+       and data while the clk half was about to write, so a mixed value
+       could land in the running clk domain.
+     - high
+     - Payload flops without reset, a level request that idles low, and
+       ``presetn`` synchronized into clk, so a write completes whole or is
+       dropped.
+     - bench run ``resets`` (presetn in every cycle of a write)
+   * - C5
+     - ``rst_n`` asserted during an IFFT can disturb the twiddle SRAMs, and
+       the valid bit in the pclk domain stayed set.
+     - medium
+     - The valid bit is in the clk domain and is cleared by ``rst_n``;
+       software reloads the tables after every ``rst_n``.
+     - bench run ``resets`` (twiddle_valid low after ``rst_n``)

@@ -1,0 +1,353 @@
+Ottrelite-ICI interface
+=======================
+
+The canceller sits between the equalizer and the demapper of the DVB-H
+demodulator. It takes one carrier word per cycle from the equalizer on a
+valid/ready stream, sends one word per carrier to the demapper on another,
+and is configured over APB4. This document gives everything that can be seen
+at the ports and registers, and the outcome wherever two requests can meet.
+The data words and the arithmetic are in ``specification.rst``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - main clock, 91.43 MHz
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the clk domain, active low
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the pclk domain, active low
+   * - ``eq_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - equalizer word valid
+   * - ``eq_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - canceller accepts the word, straight from a flop
+   * - ``eq_data``
+     - in
+     - 62
+     - clk
+     - west
+     - equalizer word
+   * - ``dm_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - demapper word valid, from a flop
+   * - ``dm_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - demapper accepts the word
+   * - ``dm_data``
+     - out
+     - 42
+     - clk
+     - east
+     - demapper word, from flops
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - south
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - south
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - south
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - pclk
+     - south
+     - write strobes, all four must be set
+   * - ``apb_pprot``
+     - in
+     - 3
+     - pclk
+     - south
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - south
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - pclk
+     - south
+     - transfer done, error
+   * - ``bist_start``
+     - in
+     - 1
+     - clk
+     - south
+     - a rising edge requests a memory test
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1 each
+     - clk
+     - south
+     - test finished, test failed or refused
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - scan test mode, takes the resets straight from their ports
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - clk, pclk
+     - south
+     - scan chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+
+A stream transfer happens in every cycle in which valid and ready are both
+high. The equalizer may raise ``eq_valid`` at any time and must hold the word
+until it is taken. The canceller holds ``dm_valid`` and ``dm_data`` until the
+demapper takes the word. Outside scan test, ``scan_en`` and ``scan_mode`` are
+0 and ``scan_in`` is ignored.
+
+Normal operation
+----------------
+
+After reset the canceller is stopped with ``eq_ready`` low. Software loads
+the twiddle tables (words 0 to 511, in order), writes CONTROL with the mode,
+constellation and guard, and then sets ``enable``. The equalizer must be
+started at a symbol boundary, because the canceller counts carriers from the
+first word it accepts. From then on every symbol of K words is taken, and K
+words per symbol leave on the demapper stream in the same order.
+
+In 2K and 4K the first symbol after a start is sent as it came, shortly
+after it has arrived. Every later symbol is sent after the next one has
+arrived and its iteration has finished, with Y replaced by Y' and the data
+decisions by new ones. The last symbol before a stop and a symbol whose
+successor does not start within the idle limit are sent as they came. In 8K
+every word is sent as it came, one cycle after another, with Z computed from
+Y.
+
+``eq_ready`` is low while the canceller is stopped, during every derivative
+pass (2,048 cycles in 4K, 1,024 in 2K), while no buffer is free and while the
+demapper holds the output back long enough to fill the buffers.
+
+Registers
+---------
+
+Addresses are byte offsets on ``apb_paddr``. Every register is 32 bits wide,
+and unlisted bits read 0 and ignore writes. ID is in the pclk domain. Every
+other register is in the clk domain and is reached through the register
+handshake, so an access to it takes several ``pclk`` cycles of wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x49434901
+     - block identifier and revision
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0
+     - [0] enable, [2:1] mode (0 2K, 1 4K, 2 8K), [4:3] constellation (0
+       QPSK, 1 16-QAM, 2 64-QAM), [6:5] guard (0 1/32, 1 1/16, 2 1/8, 3 1/4)
+   * - 0x008
+     - IDLE_LIMIT
+     - RW
+     - 0x20000
+     - [19:0] cycles without an accepted carrier after which a held symbol is
+       sent as it came
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0x2
+     - [0] enable, [1] stopped, [2] twiddle tables valid, [3] memory test
+       running, [4] last ``bist_start`` refused, [5] last test failed, [6]
+       iteration running
+   * - 0x010
+     - ITERATION
+     - RO
+     - 0
+     - [15:0] cycles of the last iteration, from the first cycle of its
+       derivative pass to the last write of its write-back
+   * - 0x014
+     - SYMBOLS
+     - RO
+     - 0
+     - [15:0] symbols sent, [31:16] symbols cancelled, both wrapping
+   * - 0x018
+     - BIST_RESULT
+     - RO
+     - 0
+     - [11:0] fail bit per macro, buffers 0 even, 0 odd, 1 even, 1 odd, 2
+       even, 2 odd, work 0 to 3, twiddle 0 and 1
+   * - 0x800 to 0xFFC
+     - TWIDDLE
+     - WO
+     -
+     - word (offset - 0x800)/4 of both twiddle tables, cos [31:16], sin
+       [15:0]
+
+An access to any other offset, a read of TWIDDLE, a write to a read-only
+register and a write whose ``apb_pstrb`` is not 4'b1111 complete with
+PSLVERR, read 0 and change nothing.
+
+CONTROL
+~~~~~~~
+
+A write while the canceller is stopped updates every field. Setting
+``enable`` starts the canceller, and the start is refused unless the twiddle
+tables are valid (except in 8K mode) and no memory test runs. A write while
+the canceller is not stopped may only clear ``enable``, which stops the
+canceller at the next symbol boundary. It is refused if it changes mode,
+constellation or guard, or sets ``enable`` again before the canceller has
+stopped. Mode 3 and constellation 3 are refused. A refused write completes
+with PSLVERR and changes nothing.
+
+Twiddle tables
+~~~~~~~~~~~~~~
+
+A TWIDDLE write writes the same word into both tables. It is accepted only
+while the canceller is stopped and no memory test runs, and is refused with
+PSLVERR otherwise. The hardware sets STATUS.twiddle_valid when words 0 to 511
+have been written in that order since the last memory test or ``rst_n``, and
+any other accepted TWIDDLE write clears it. Writing word 0 always starts a
+new sequence. A memory test and ``rst_n`` clear the bit, so software must
+reload the tables after every ``rst_n`` and every test.
+
+Memory test
+~~~~~~~~~~~
+
+A rising edge of ``bist_start`` while the canceller is stopped and no test
+runs starts a test: ``bist_done`` and ``bist_fail`` fall, the test runs for
+about 20,500 cycles, and then ``bist_done`` rises with ``bist_fail`` high if
+any macro failed. BIST_RESULT shows which. Both outputs hold until the next
+accepted start or ``rst_n``. A rising edge at any other time is refused:
+``bist_done`` and ``bist_fail`` rise in the next cycle, STATUS bit 4 is set,
+and a test in progress is abandoned. A test clears STATUS.twiddle_valid,
+because it overwrites the tables, and leaves the canceller stopped.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - APB access to a clk-domain register while ``rst_n`` is low, or
+       before its release has reached the pclk domain
+     - completes in the access cycle with PSLVERR, reads 0
+   * - CONTROL write that changes mode, constellation or guard while the
+       canceller is not stopped
+     - PSLVERR, no change
+   * - stop (``enable`` cleared) in the middle of a symbol
+     - the symbol is completed, then ``eq_ready`` stays low; a held symbol
+       is sent as it came; STATUS.stopped rises when the last word has left
+   * - TWIDDLE write while not stopped or during a memory test
+     - PSLVERR, no write
+   * - start while a memory test runs or the tables are not valid
+     - PSLVERR, stays stopped
+   * - ``bist_start`` while not stopped or during a test
+     - refused, ``bist_done`` and ``bist_fail`` high the next cycle
+   * - ``dm_ready`` low for any time
+     - no word is lost; ``eq_ready`` falls once the buffers are full
+   * - equalizer pause longer than IDLE_LIMIT after a complete symbol
+     - that symbol is sent as it came; the next one is a first symbol
+   * - equalizer pause inside a symbol
+     - no effect; the symbol continues with the next word
+   * - IDLE_LIMIT written while running
+     - takes effect at once
+   * - two APB accesses
+     - APB allows one at a time; each completes before the next starts
+
+Resets
+------
+
+Both resets assert asynchronously and are released through two-flop
+synchronizers. Each must be held low for at least 160 ns, which is eight
+``pclk`` cycles and fourteen ``clk`` cycles, so that the synchronizers of
+both domains see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clk domain
+     - pclk domain
+   * - ``rst_n`` alone
+     - stopped, buffers and FIFO emptied, twiddle_valid, BIST result and
+       counters cleared, ``eq_ready`` and ``dm_valid`` low, ``bist_done``
+       and ``bist_fail`` low
+     - keeps running; clk-domain accesses answer PSLVERR at once; an access
+       in progress when ``rst_n`` falls ends with PSLVERR
+   * - ``presetn`` alone
+     - keeps running; a register write in flight is either completed whole
+       or dropped
+     - APB target reset, ``apb_pready`` and ``apb_pslverr`` low, no transfer
+       accepted until ``presetn`` is high
+   * - both
+     - as ``rst_n`` alone
+     - as ``presetn`` alone
+
+After ``rst_n`` rises, clk-domain registers answer within 4 ``pclk`` cycles
+plus 3 ``clk`` cycles. An access that starts earlier completes with PSLVERR.
+The contents of the SRAMs are not cleared by either reset, and the canceller
+never reads a buffer that has not been written since reset.

@@ -1,0 +1,534 @@
+Ottrelite-ICI specification
+===========================
+
+Ottrelite-ICI removes inter-carrier interference (ICI) from 2K and 4K DVB-H
+symbols and passes 8K symbols through. For each symbol n it estimates the
+time derivative of the channel from the estimates of symbols n+1 and n-1,
+multiplies it by the hard decisions of symbol n, turns that product into an
+ICI estimate with an IFFT, a centred ramp and an FFT, subtracts the estimate
+from the received values and decides again. The block is one flat level in
+IHP SG13G2 with twelve SRAMs, clocked at 91.43 MHz (10.937 ns), ten times the
+64/7 MHz sample rate.
+
+The ports, registers and reset behaviour seen from outside are in
+``interface.rst``. This document gives the arithmetic, the schedule, the units
+and the physical plan. The bit-true reference model in ``model/`` implements
+every rule of the Arithmetic section, and the testbench compares the RTL with
+it word for word.
+
+Data words
+----------
+
+Fields are listed MSB first. All values are two's complement unless marked
+unsigned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - fields
+   * - equalizer (``eq_data``)
+     - 62
+     - Y re [61:50], Y im [49:38], H re [37:27], H im [26:16], CSI [15:8]
+       (unsigned), class [7:6], decision I [5:3], decision Q [2:0]
+   * - buffer
+     - 64
+     - spare [63:62] (written 0), then the equalizer word, with Y and the
+       decision replaced at write-back by Y' and the new decision
+   * - work RAM
+     - 32
+     - sample re [31:16], sample im [15:0]
+   * - twiddle
+     - 32
+     - cos [31:16], sin [15:0]
+   * - demapper (``dm_data``)
+     - 42
+     - Z re [41:29], Z im [28:16], CSI [15:8], class [7:6], decision [5:0]
+
+Scaling. H is held with 256 as unity (``H = 256`` is a gain of one), and Y
+uses the same scale, so that ``Y = H X`` for a constellation point X of unit
+average power. Z is X with 1024 as unity.
+
+The carrier class is 0 for a data carrier, 1 for a continual pilot, 2 for a
+scattered pilot and 3 for a TPS carrier. For a data carrier the decision is a
+level index per axis, taken modulo the number of levels M per axis (M = 2, 4
+and 8 for QPSK, 16-QAM and 64-QAM), so QPSK uses bit 0 and 16-QAM bits 1 to
+0. Index i stands for the level ``2i - (M - 1)``. For a pilot or a TPS carrier
+the point is real, positive when bit 0 of decision I is 1 and negative
+otherwise, and decision Q is unused.
+
+Symbols are framed by count. The stream carries the active carriers only, in
+carrier order: K = 1,705, 3,409 and 6,817 carriers for 2K, 4K and 8K. The
+transform length N is 2,048 or 4,096, with L = 11 or 12 radix-2 stages.
+
+Arithmetic
+----------
+
+Shifts are arithmetic, and ``x >> s`` rounds towards minus infinity.
+``round(x, s)`` is ``(x + 2^(s-1)) >> s``. ``sat_b(x)`` clamps x to the range
+of a b-bit signed number.
+
+Constellation points
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative unit multiplies by the point X, held per axis with 64 as
+unity. These values are ``floor(|level| k 64 + 0.5)`` with the DVB-T
+normalization k, and the pilot values are 4/3 and 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constellation
+     - axis values by level magnitude 1, 3, 5, 7
+   * - QPSK (k = 1/sqrt 2)
+     - 45
+   * - 16-QAM (k = 1/sqrt 10)
+     - 20, 61
+   * - 64-QAM (k = 1/sqrt 42)
+     - 10, 30, 49, 69
+   * - continual or scattered pilot
+     - 85 (real axis only)
+   * - TPS carrier
+     - 64 (real axis only)
+
+Derivative pass
+~~~~~~~~~~~~~~~
+
+For every bin b from 0 to N-1 the derivative unit writes one work RAM sample.
+Bin b holds carrier c = b for b < K and zero above. Because a circular
+shift of the carriers commutes with the multiplication in time, this mapping
+gives the same ICI as the centred one and needs no address arithmetic.
+
+::
+
+   D2 = H(n+1) - H(n-1)                          12 bits per axis
+   S  = D2 * X       (complex, X from the table)  20 bits per axis
+   w  = S >> 4 rounded:  round(S, 4)              16 bits, never saturates
+
+|S| is at most 2 x 2,047 x 85 = 347,990, so w stays within 21,750.
+
+Transform
+~~~~~~~~~
+
+The work RAM holds the N samples in place. Stage s runs from 0 to L-1.
+A sample pair is (a, a + h), where a has bit log2(h) clear.
+
+The IFFT is decimation in frequency with span ``h = 2^(L-1-s)``:
+
+::
+
+   p = x[a] + x[a+h]          q = x[a] - x[a+h]         17 bits
+   stages s < L-1:   out[a] = p               out[a+h] = cmul(q, W+)
+   stage  s = L-1:   out[a] = rmul(p, rho(t)) out[a+h] = q
+                     (t = bit reversal of a over L bits; t < N/2)
+
+The FFT is decimation in time with span ``h = 2^s``:
+
+::
+
+   stage  s = 0:     y = rmul(x[a+h], rho(t))  (t = bit reversal of a+h; t >= N/2)
+   stages s > 0:     y = cmul(x[a+h], W-)
+   out[a] = x[a] + y          out[a+h] = x[a] - y
+
+In both transforms every output of an odd stage is then halved,
+``v = round(v, 1)``, and every output is saturated, ``sat_16(v)``. The
+halvings come to 2^-12 over a 4K pair of transforms and 2^-10 over a 2K
+pair. With the ramp below, the work RAM then holds 16 times the ICI in Y
+units in 4K and 32 times in 2K, and the write-back shift of 16 - L removes
+that factor.
+
+Twiddle exponents are counted in units of 1/4096 of a turn, so both modes use
+one table:
+
+::
+
+   IFFT  P = (a mod h) * 2^s * 4096/N        W+ = exp(+j 2 pi P / 4096)
+   FFT   P = (a mod h) * N/(2h) * 4096/N     W- = exp(-j 2 pi P / 4096)
+
+The products round to 16 fractional bits less one:
+
+::
+
+   cmul(q, (c, s)) = ( round(q.re c - q.im s, 15), round(q.re s + q.im c, 15) )
+   rmul(p, rho)    = ( round(p.re rho, 15),        round(p.im rho, 15) )
+
+Twiddle folding
+~~~~~~~~~~~~~~~
+
+Each table holds 512 words. Word m-1 (m from 1 to 512) is
+``(min(floor(32768 cos(2 pi m/4096) + 0.5), 32767), floor(32768 sin(2 pi m/4096) + 0.5))``.
+The first word therefore holds a cosine of 32,767, because 1.0 does not fit a
+signed 16-bit field, and the last one is the 45 degree point. The table is
+loaded by software, and ``model/`` writes the standard contents as a test
+case.
+
+P is split into the octant o = P[11:9] and the remainder r = P[8:0]. When o
+is even and r is 0 the angle is a multiple of 90 degrees, and the rotation is
+exact (1, j, -1 or -j), with no rounding. Otherwise the index is m = r for an
+even octant and m = 512 - r for an odd one, and the table word (C, S) at
+m-1 gives W+:
+
+.. list-table::
+   :header-rows: 1
+
+   * - octant o
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos
+     - C
+     - S
+     - -S
+     - -C
+     - -C
+     - -S
+     - S
+     - C
+   * - sin
+     - S
+     - C
+     - C
+     - S
+     - -S
+     - -C
+     - -C
+     - -S
+
+W- is the conjugate of W+. The exact rotations also pass through the
+multiplier's bypass, so a sample that meets a multiple of 90 degrees keeps
+all 17 or 18 bits until the final saturation.
+
+Centred ramp
+~~~~~~~~~~~~
+
+The ramp is folded into the last IFFT stage and the first FFT stage, whose
+twiddles are one. With u = (t - N/2) 4096/N, which runs from -2,048 to 2,047
+in both modes,
+
+::
+
+   rho(t) = round(u * G, 10)        G = 15888, 15420, 14564, 13107
+                                    for guard 1/32, 1/16, 1/8, 1/4
+
+G is ``floor(2^26/(4096 (1 + guard)) + 0.5)``, so rho/2^15 equals
+``2 (t - N/2)/(N + G_samples)``, where G_samples is the guard length in
+samples. A channel that drifts by d per sample differs by
+``2 (N + G_samples) d`` between symbols n-1 and n+1, so the guard must enter
+the ramp, and the guard field of CONTROL selects G. The largest magnitude is
+31,776.
+
+Write-back
+~~~~~~~~~~
+
+For each active carrier c of symbol n, in carrier order:
+
+::
+
+   ICI  = round(work[c], 16 - L)                     per axis
+   Y'   = sat_12(Y - ICI)
+   P    = Y' * conj(H)         (P.re = Y're H.re + Y'im H.im,  P.im = Y'im H.re - Y're H.im)
+   E    = H.re^2 + H.im^2      unsigned, at most 2^21
+
+For a data carrier the new index per axis counts the thresholds that are
+met:
+
+::
+
+   i = number of m in -(M/2-1) .. M/2-1 with 4096 P >= 2 m kq E
+   kq = 2896, 1295, 632 for QPSK, 16-QAM and 64-QAM      (floor(4096 k + 0.5))
+
+with P.re for decision I and P.im for decision Q. The unused high index bits
+are written 0. Pilot and TPS carriers keep their decision. Y' and the
+decision replace Y and the decision in the buffer word, and the rest of the
+word is unchanged.
+
+Output
+~~~~~~
+
+The output stage computes Z = P/E with a normalized reciprocal. For a
+cancelled symbol P is formed from Y', for any other symbol from Y.
+
+::
+
+   E = 0:     Z = 0
+   otherwise: s = floor(log2 E)                        0 .. 21
+              m = (E << (21 - s)) >> 10                12 bits, 2048 .. 4095
+              r = floor((2^23 - 1) / m)                12 bits, 2048 .. 4095
+              Z = sat_13(round(P * r, s + 2))          per axis
+
+The demapper word carries Z, CSI, class and the decision.
+
+Symbols and schedule
+--------------------
+
+The three symbol buffers rotate in a fixed order. Symbol s is written into
+buffer ``s mod 3`` counted from the last reset, so the buffer that is written
+next always holds the oldest symbol. A symbol is cancelled only when both
+neighbours are in the buffers, and symbols always leave in arrival order.
+
+- The first symbol after a start has no predecessor. It is sent as it came,
+  as soon as it has arrived, and is kept as symbol n-1 for its successor.
+- A symbol with a predecessor is held until its successor has arrived. The
+  iteration on it then starts, and it is sent after its write-back.
+- A held symbol whose successor does not start within the idle limit, or
+  that is the last one before a stop, is sent as it came. The next symbol
+  then counts as a first symbol.
+- A buffer is free again once its symbol has been sent and, if its successor
+  is iterated, read by that iteration's derivative pass.
+
+A slot starts in the cycle after the last carrier of symbol n+1 has been
+written into its buffer, provided that the previous iteration has finished.
+The iteration then runs its passes in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 4K cycles
+     - 2K cycles
+     - memories
+   * - derivative, 2 bins per cycle
+     - 2,048
+     - 1,024
+     - all six buffer macros read, work RAM port B written
+   * - IFFT, 1,024 cycles a stage (512 in 2K)
+     - 12,288
+     - 5,632
+     - work RAM and twiddle tables
+   * - FFT
+     - 12,288
+     - 5,632
+     - work RAM and twiddle tables
+   * - write-back, 1 carrier per cycle
+     - 3,409
+     - 1,705
+     - work buffer, work RAM port A
+   * - drains and turnarounds
+     - at most 1,200
+     - at most 1,100
+     -
+   * - iteration
+     - at most 31,233
+     - at most 15,093
+     -
+
+The 4K iteration must fit 32,000 cycles of the 42,240-cycle symbol at guard
+1/32, and the 2K iteration the 21,120-cycle symbol. The transform engine
+drains its pipeline completely between stages, which costs about 12 cycles a
+stage and removes every read-after-write hazard between stages.
+
+During the derivative pass every buffer macro is read, so no carrier can be
+written and no output word read. The equalizer input stops with its skid
+buffer full and ``eq_ready`` low, and the output stage pauses. Its FIFO keeps
+``dm_valid`` up while it has words.
+
+In 8K mode the equalizer input feeds the output stage directly, the buffers
+and the transform engine stay idle, and symbols are counted only for start
+and stop.
+
+The canceller is *stopped* when its input is closed at a symbol boundary,
+every accepted symbol has been sent and the output FIFO is empty. This one
+state is the STATUS bit and the condition for a mode change, a twiddle
+access and a memory test.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memories
+     - rate
+   * - equalizer input
+     - ``ici_eq_in``
+     -
+     - 1 carrier per cycle
+   * - buffer manager
+     - ``ici_buffers``
+     - 6 x RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - 2 carriers per cycle per buffer
+   * - derivative unit
+     - ``ici_derivative``
+     -
+     - 2 bins per cycle
+   * - transform engine
+     - ``ici_transform``
+     - 4 x RM_IHPSG13_2P_1024x32_c2_bm_bist, 2 x RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2 butterflies per cycle
+   * - subtract-and-decide
+     - ``ici_subtract``
+     -
+     - 1 carrier per cycle
+   * - output stage
+     - ``ici_output``
+     -
+     - 1 carrier per cycle
+   * - sequencer
+     - ``ici_sequencer``
+     -
+     -
+   * - register file
+     - ``ici_registers`` (pclk) and ``ici_control`` (clk)
+     -
+     -
+   * - memory BIST
+     - ``ici_mbist``
+     -
+     -
+
+SRAMs are instantiated only in ``ici_sram_2048x64``, ``ici_sram_1024x32_2p``
+and ``ici_sram_512x32``, clock gates only in ``ici_clock_gate`` and
+synchronizers only in ``ici_sync`` and ``ici_reset_sync``. Each SRAM has
+``A_DLY`` (and ``B_DLY``) tied to 1, and its BIST clock pins on the same net
+as its functional clock pins.
+
+Equalizer input
+~~~~~~~~~~~~~~~
+
+``eq_data`` is captured in flops behind an enable mux at the west edge, and
+``eq_ready`` is a flop. A two-entry skid buffer lets ready be registered. The
+unit counts carriers at the port. When the input is to close, ``eq_ready``
+falls in the cycle after the last carrier of the current symbol has been
+accepted, so the skid buffer never holds a carrier of a symbol that will not
+be taken.
+
+Buffer manager
+~~~~~~~~~~~~~~
+
+Each symbol buffer is two macros, even carriers in one and odd carriers in
+the other, both at address c/2. Every macro input comes from a flop placed at
+the macro's pins, and every macro output is registered in flops at its pins,
+because the 2048x64 read takes 9.1 ns of the 10.94 ns period at the slow
+corner. A read request issued in cycle t reaches the macro pins at the end of
+cycle t+1 and returns data from the capture flops in cycle t+3, and from the
+buffer manager's output registers in cycle t+4. The single port of each macro
+serves, by priority, the memory test, the derivative pass, the write-back,
+the arrival write and the output read. The sequencer never schedules two of
+these on one macro in the same cycle. The priority only fixes what the
+hardware does if it ever did.
+
+Derivative unit
+~~~~~~~~~~~~~~~
+
+The unit runs over address a = 0 .. N/2 - 1, reads carriers 2a and 2a+1 of all
+three buffers in the same cycle and writes bins 2a and 2a+1 through work RAM
+port B. Carrier pairs at or beyond K are not read, and their bins are written
+as zero. The constellation products are small multiplications by the point
+values of the table above.
+
+Transform engine
+~~~~~~~~~~~~~~~~
+
+The 4,096 samples are held in four banks of 1,024. The bank of address a is
+``{parity of a's odd bits, parity of a's even bits}``, and the address inside
+the bank is a[11:2]. In a stage whose pair bit is k, the engine takes two
+pairs per cycle, (a, a + 2^k) and the same pair with bit j set, where
+j = k xor 1 (j = 9 for k = 10 in 2K). Bits k and j have different parity
+classes, so the four points fall in four banks, and each bank sees exactly one
+read on port A and one write on port B per cycle.
+
+Each lane has an adder before and after its complex multiplier, each with a
+bypass, and a mux at the multiplier's input: the IFFT multiplies the
+difference and the FFT the odd input, and the ramp stages multiply the sum
+(last IFFT stage) or the odd input (first FFT stage) by rho. Each lane reads
+its twiddle from its own table and folds it into the right octant. The path
+from a work RAM read to its write is about nine cycles (capture flop,
+pre-adder, two multiplier stages, post-adder and round, write flop). The
+engine waits for its pipeline to drain after every stage.
+
+Subtract-and-decide
+~~~~~~~~~~~~~~~~~~~
+
+The unit reads each active carrier and its ICI estimate, forms Y' and the
+decision and writes the word back to the same address. The even and odd
+macros alternate between read and write, so the pipeline from read request
+to write request must be odd, and one carrier per cycle uses each
+single-port macro fully. The slicer compares ``4096 P`` with multiples of
+``2 kq E``, so no divider is needed.
+
+Output stage
+~~~~~~~~~~~~
+
+The output stage reads a finished symbol from its buffer, or takes the
+equalizer word in 8K, computes Z with the reciprocal above and sends it
+through a small FIFO with registered outputs. It issues reads only while the
+FIFO has room for every word in flight, so ``dm_ready`` can stay low for any
+time without loss.
+
+Sequencer and control
+~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer keeps the state of the three buffers, opens and closes the
+input at symbol boundaries, starts the passes, counts the idle time and
+measures each iteration. ``ici_control`` holds the clk-domain registers and
+answers the clk half of the register handshake. ``ici_registers`` is the APB
+target in the pclk domain.
+
+Clock gates
+~~~~~~~~~~~
+
+Each unit has its own ``sg13g2_slgcp_1`` gate, with the test enable on
+``scan_en``. A gate's enable covers every activity that touches the unit,
+with its pipeline drain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enabled for
+   * - buffers
+     - arrival, derivative pass, write-back, output reads, memory test
+   * - derivative
+     - derivative pass
+   * - transform (work RAM and twiddle tables)
+     - derivative pass, transforms, write-back, twiddle load, memory test
+   * - subtract-and-decide
+     - write-back
+   * - output
+     - any output word, 8K included, and while the FIFO holds words
+
+The equalizer input, the sequencer and the clk-domain registers are on
+ungated leaves, so a register written through the handshake always lands.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` clocks everything but the APB target and the pclk halves of the
+handshakes. The SRAM clock pins, ``A_CLK``, ``B_CLK`` and the BIST clock
+pins alike, are taken from an earlier point of the tree than the register
+leaves, about 1.0 ns ahead at the slow corner. This helps the 9.1 ns read and
+covers the SRAM input hold of up to 1.07 ns at the slow corner and 0.41 ns at
+the fast corner. Where the advance falls short, hold is fixed with delay
+cells at the launching flops, outside the pin band.
+
+Each reset asserts asynchronously in its own domain and is released through a
+two-flop synchronizer. ``rst_n`` is also taken into the pclk domain, with
+asynchronous assertion, and ``presetn`` into the clk domain through a
+two-flop synchronizer on both edges, so that a register write from the
+handshake either completes whole or is dropped. Both halves of the handshake
+are held in reset while either reset is active. The payload flops of the
+handshake have no reset and change only while the request is low.
+
+Full scan uses eight chains, seven on ``clk`` and one on ``pclk``, so no chain
+crosses a domain. The chains are stitched by placement after global
+placement, and none ends on a synchronizer's first stage. In scan mode
+(``scan_mode`` = 1) the synchronized resets are taken from their ports, so the
+tester controls them.
+
+The memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down
+r1 w0; up r0) with solid data on all twelve macros through their BIST pins at
+full speed. The six 2048x64 macros run together, the two-port macros run the
+test on port A and then on port B, and the twiddle tables run once. A test
+takes 20,480 cycles plus a few cycles of pipeline. Read data is compared in
+the capture flops at each macro's pins, one cycle after the read, so only
+twelve fail bits cross the die and the 9.1 ns read is timed by the ``A_CLK``
+arcs. The BIST controller drives the compare enable and the expected bit two
+cycles after it drives the read on the macro's BIST pins.
