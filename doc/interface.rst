@@ -212,8 +212,8 @@ handshake, so an access to it takes several ``pclk`` cycles of wait state.
      - IDLE_LIMIT
      - RW
      - 0x20000
-     - [19:0] cycles without an accepted carrier after which a held symbol is
-       sent as it came
+     - [19:0] idle cycles after which a held symbol is sent as it came; a
+       cycle counts when ``eq_ready`` is high and ``eq_valid`` is low
    * - 0x00C
      - STATUS
      - RO
@@ -308,7 +308,9 @@ Requests that meet
    * - ``bist_start`` while not stopped or during a test
      - refused, ``bist_done`` and ``bist_fail`` high the next cycle
    * - ``dm_ready`` low for any time
-     - no word is lost; ``eq_ready`` falls once the buffers are full
+     - no word is lost; ``eq_ready`` falls once the buffers are full, and
+       the idle count stops while ``eq_ready`` is low, so cancellation is
+       unchanged
    * - equalizer pause longer than IDLE_LIMIT after a complete symbol
      - that symbol is sent as it came; the next one is a first symbol
    * - equalizer pause inside a symbol

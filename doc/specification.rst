@@ -209,7 +209,7 @@ Centred ramp
 
 The ramp is folded into the last IFFT stage and the first FFT stage, whose
 twiddles are one. With u = (t - N/2) 4096/N, which runs from -2,048 to 2,047
-in both modes,
+in 4K and in even steps to 2,046 in 2K,
 
 ::
 
