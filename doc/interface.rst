@@ -231,7 +231,9 @@ handshake, so an access to it takes several ``pclk`` cycles of wait state.
      - SYMBOLS
      - RO
      - 0
-     - [15:0] symbols sent, [31:16] symbols cancelled, both wrapping
+     - [15:0] symbols sent, [31:16] symbols cancelled, both wrapping; a
+       symbol counts as sent when its last word has been read from its
+       buffer (in 8K, when its last word enters the output stage)
    * - 0x018
      - BIST_RESULT
      - RO
@@ -312,7 +314,8 @@ Requests that meet
        the idle count stops while ``eq_ready`` is low, so cancellation is
        unchanged
    * - equalizer pause longer than IDLE_LIMIT after a complete symbol
-     - that symbol is sent as it came; the next one is a first symbol
+     - that symbol is sent as it came, one cycle after the count reaches
+       the limit; the next one is a first symbol
    * - equalizer pause inside a symbol
      - no effect; the symbol continues with the next word
    * - IDLE_LIMIT written while running
