@@ -1,0 +1,93 @@
+# Ottrelite-ICI layout flow, synthesis to detailed placement
+
+FLOW_DIR ?= build/flow
+RTL ?= $(sort $(wildcard rtl/*.v))
+SDC := constraints/ici_func.sdc
+SDC_FILES := constraints/ici_func.sdc constraints/ici_shift.sdc constraints/ici_common.sdc
+STAMPS := $(FLOW_DIR)/stamps
+REPORTS := $(FLOW_DIR)/reports
+LOGS := $(FLOW_DIR)/logs
+SIGNOFF_CONFIG ?= signoff/ici.toml
+
+export FLOW_DIR
+export TOP := ici
+export SYNTH_DIR := $(FLOW_DIR)/synth
+export SYNTH_RTL := $(RTL)
+export SYNTH_SDC := $(SDC)
+export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place ci-flow ci-checks eqcheck early check-floorplan image FORCE
+.SECONDEXPANSION:
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOW_DIR)/power.odb
+place: $(FLOW_DIR)/detail_place.odb $(REPORTS)/place_wns.txt $(FLOW_DIR)/detail_place.png
+ci-flow: $(FLOW_DIR)/scan_stitch.odb ci-checks
+image: $(FLOW_DIR)/detail_place.png
+
+# Stamps hold a hash of the inputs' content and are rewritten only when it changes,
+# so a stage runs again after an edit, not after a touch.
+define update_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(STAMPS)/synth.hash: $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FILES) FORCE
+	$(update_stamp)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.hash
+	@mkdir -p $(SYNTH_DIR) $(REPORTS) $(LOGS)
+	$(SYNTHESIS) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+
+# Layout stages, each from the database before it
+STAGES := floorplan macros pins power scan_swap global_place scan_stitch spares detail_place
+input_floorplan := $(SYNTH_NETLIST)
+input_macros := $(FLOW_DIR)/floorplan.odb
+input_pins := $(FLOW_DIR)/macros.odb
+input_power := $(FLOW_DIR)/pins.odb
+input_scan_swap := $(FLOW_DIR)/power.odb
+input_global_place := $(FLOW_DIR)/scan_swap.odb
+input_scan_stitch := $(FLOW_DIR)/global_place.odb
+input_spares := $(FLOW_DIR)/scan_stitch.odb
+input_detail_place := $(FLOW_DIR)/spares.odb
+
+$(addprefix $(STAMPS)/,$(addsuffix .hash,$(STAGES))): $(STAMPS)/%.hash: flow/%.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk $$(input_$$*) FORCE
+	$(update_stamp)
+
+$(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))): $(FLOW_DIR)/%.odb: $(STAMPS)/%.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(LAYOUT) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || (tail -20 $(LOGS)/$*.log; exit 1)
+
+$(FLOW_DIR)/scan_stitch.v $(FLOW_DIR)/detail_place.def $(FLOW_DIR)/detail_place.v: $(FLOW_DIR)/$$(basename $$(@F)).odb
+
+$(STAMPS)/report_place.hash: flow/report_place.tcl flow/settings.tcl $(SDC_FILES) $(FLOW_DIR)/detail_place.odb FORCE
+	$(update_stamp)
+
+$(REPORTS)/place_wns.txt: $(STAMPS)/report_place.hash
+	$(LAYOUT) flow/report_place.tcl > $(LOGS)/report_place.log 2>&1 || (tail -20 $(LOGS)/report_place.log; exit 1)
+
+$(FLOW_DIR)/detail_place.png: $(FLOW_DIR)/detail_place.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ $(PICTURE) flow/layout_image.tcl > $(LOGS)/image.log 2>&1
+
+# Checks of the CI flow on the stitched global placement
+ci-checks: $(FLOW_DIR)/scan_stitch.odb
+	@status=0; for mode in func shift; do \
+	    CHECK_MODE=$$mode $(LAYOUT) flow/ci_checks.tcl > $(LOGS)/ci_checks_$$mode.log 2>&1 || status=1; \
+	    grep -E '^(ci check|FAIL|PASS)' $(LOGS)/ci_checks_$$mode.log; \
+	done; exit $$status
+
+eqcheck: $(FLOW_DIR)/scan_stitch.v $(SYNTH_NETLIST)
+	$(EQUIVALENCE) $(FLOW_DIR)/scan_stitch.v
+
+early: $(FLOW_DIR)/detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
+
+check-floorplan: $(FLOW_DIR)/detail_place.def
+	$(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(check|FAIL|PASS)' $(LOGS)/check_floorplan.log; exit $$status
+
+FORCE:

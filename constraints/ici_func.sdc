@@ -1,0 +1,3 @@
+# Functional mode of ici
+set sdc_mode func
+source constraints/ici_common.sdc

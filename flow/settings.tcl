@@ -1,0 +1,132 @@
+# Layout settings of ici, by stage
+
+set top ici
+set build_dir $::env(FLOW_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count 8
+
+# Libraries
+# The LEFs come from the platform where it has one, because sign-off reads the DEF with those
+# (its TopVia1 rule is named differently from the kit's). Liberty comes from the kit, as in
+# synthesis: the platform's copy of the 2048x64 view limits A_DOUT to 6.4e-14 pF.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_cells {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set macro_lefs {}
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach cell $macro_cells {
+    if {[file exists $platform/lef/$cell.lef]} {
+        lappend macro_lefs $platform/lef/$cell.lef
+    } else {
+        lappend macro_lefs $kit/sg13g2_sram/lef/$cell.lef
+    }
+    lappend slow_libs $kit/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+}
+set sdc_file constraints/ici_func.sdc
+set rc_file $platform/setRC.tcl
+
+# Floorplan
+set site CoreSite
+set utilization 0.52
+set aspect_ratio 2.0
+set core_margin 10.0
+set macro_halo 10.0
+set macro_gap 20.0
+set channel_width 120.0
+set route_layer_max Metal5
+set signal_layer_min Metal2
+
+# Macro rows, west to east, as instance patterns
+set north_row {
+    *u_buffer0_even*u_sram *u_buffer1_even*u_sram *u_buffer2_even*u_sram
+    *u_work0*u_sram *u_work1*u_sram
+}
+set south_row {
+    *u_buffer0_odd*u_sram *u_buffer1_odd*u_sram *u_buffer2_odd*u_sram
+    channel
+    *u_work2*u_sram *u_work3*u_sram
+}
+set east_upper *u_twiddle0*u_sram
+set east_lower *u_twiddle1*u_sram
+set north_orient R0
+set south_orient MX
+set east_orient R270
+
+# Pins
+set west_pins {eq_valid eq_ready eq_data[*]}
+set east_pins {dm_valid dm_ready dm_data[*]}
+set south_pins {clk pclk rst_n presetn apb_* bist_* scan_*}
+set west_layers {Metal3 Metal5}
+set east_layers {Metal3 Metal5}
+set south_layers {Metal2 Metal4}
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 100.0
+set top_strap_spacing 10.0
+set band_strap_width 8.0
+set band_strap_spacing 6.0
+set macro_strap_width 5.0
+set macro_strap_pitch 200.0
+set stub_share 0.5
+
+# Scan
+set scan_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains_clk 7
+set scan_chains_pclk 1
+set synchronizer_first_stage {*.stage1$*}
+set scan_out_gate sg13g2_and2_2
+
+# Global placement
+set place_density 0.60
+set pin_band_depth 40.0
+set port_band_depth 40.0
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# Spare cells
+set spare_cells {
+    sg13g2_nand2_1 40 sg13g2_nor2_1 40 sg13g2_inv_1 30
+    sg13g2_mux2_1 20 sg13g2_a21oi_1 20
+}
+set spare_regions {*u_derivative* *u_subtract*}
+
+# Timing and congestion at placement
+set report_paths 20
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+proc read_libraries {} {
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc find_instance {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one instance for $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc load_stage {name} {
+    read_libraries
+    read_db $::build_dir/$name.odb
+    read_sdc $::sdc_file
+    source $::rc_file
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+}
