@@ -97,6 +97,15 @@ module ici_sequencer (
     end
   endfunction
 
+  // Buffer flag of a 2-bit buffer index, which never reaches 3
+  function bit_of;
+    input [2:0] flags;
+    input [1:0] buffer;
+    begin
+      bit_of = (buffer == 2'd2) ? flags[2] : ((buffer == 2'd1) ? flags[1] : flags[0]);
+    end
+  endfunction
+
   // Mode
   assign mode_4k = mode == 2'd1;
   assign mode_8k = mode == 2'd2;
@@ -133,8 +142,8 @@ module ici_sequencer (
   // cycle after a last carrier the next symbol's buffer is already port_next.
   wire buffered = !mode_8k;
   wire [1:0] port_current = (buffered && port_last) ? port_next : port_buffer;
-  assign allow_now = enable && (mode_8k || !occupied[port_current]);
-  assign allow_after = enable && (mode_8k || !occupied[port_next]);
+  assign allow_now = enable && (mode_8k || !bit_of(occupied, port_current));
+  assign allow_after = enable && (mode_8k || !bit_of(occupied, port_next));
 
   // Arrival writes stop while the derivative pass reads every macro
   wire arrival_take = buffered && head_valid && !derivative_reading;
@@ -222,7 +231,7 @@ module ici_sequencer (
   assign newest_buffer = iteration_next;
 
   // Sending, in arrival order
-  wire start_send = buffered && !sending && occupied[send_buffer] && ready_send[send_buffer] && !sent[send_buffer];
+  wire start_send = buffered && !sending && bit_of(occupied, send_buffer) && bit_of(ready_send, send_buffer) && !bit_of(sent, send_buffer);
   assign output_start = start_send;
   assign output_buffer = send_buffer;
 
@@ -263,11 +272,11 @@ module ici_sequencer (
       if (arrival_done) begin
         arrived[write_buffer] <= 1'b1;
         pinned[write_buffer] <= 1'b1;
-        if (first[write_buffer]) begin
+        if (bit_of(first, write_buffer)) begin
           decided[write_buffer] <= 1'b1;
           ready_send[write_buffer] <= 1'b1;
         end
-        if (!first[write_buffer] && !decided[write_previous]) begin
+        if (!bit_of(first, write_buffer) && !bit_of(decided, write_previous)) begin
           decided[write_previous] <= 1'b1;
           cancel[write_previous] <= 1'b1;
           pending[write_previous] <= 1'b1;
@@ -277,10 +286,10 @@ module ici_sequencer (
       // Idle limit or stop
       if (release_symbol) begin
         next_first <= 1'b1;
-        if (occupied[newest_arrived] && arrived[newest_arrived]) begin
+        if (bit_of(occupied, newest_arrived) && bit_of(arrived, newest_arrived)) begin
           pinned[newest_arrived] <= 1'b0;
           pinned[newest_previous] <= 1'b0;
-          if (!decided[newest_arrived]) begin
+          if (!bit_of(decided, newest_arrived)) begin
             decided[newest_arrived] <= 1'b1;
             ready_send[newest_arrived] <= 1'b1;
           end
@@ -367,7 +376,7 @@ module ici_sequencer (
       if (output_read_done || stream_symbol_sent) begin
         sent_count <= sent_count + 16'd1;
       end
-      if (output_read_done && cancel[send_buffer]) begin
+      if (output_read_done && bit_of(cancel, send_buffer)) begin
         cancelled_count <= cancelled_count + 16'd1;
       end
     end
