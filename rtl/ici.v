@@ -200,7 +200,7 @@ module ici (
     .bist_started      (bist_started),
     .bist_running      (bist_running),
     .bist_refused      (bist_refused),
-    .bist_failed       (bist_fail),
+    .bist_failed       (|bist_result),
     .bist_result       (bist_result)
   );
 
@@ -241,13 +241,16 @@ module ici (
   wire [1:0]  bist_twiddle_fail;
   wire        bist_clear;
 
+  // A CONTROL start that has not reached the sequencer yet counts as running
+  wire test_allowed = stopped && !enable;
+
   ici_mbist u_mbist (
     .clk                  (clk),
     .reset_n              (reset_n),
     .bist_start           (bist_start),
     .bist_done            (bist_done),
     .bist_fail            (bist_fail),
-    .stopped              (stopped),
+    .stopped              (test_allowed),
     .started              (bist_started),
     .running              (bist_running),
     .refused              (bist_refused),
