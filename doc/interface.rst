@@ -219,8 +219,8 @@ handshake, so an access to it takes several ``pclk`` cycles of wait state.
      - RO
      - 0x2
      - [0] enable, [1] stopped, [2] twiddle tables valid, [3] memory test
-       running, [4] last ``bist_start`` refused, [5] last test failed, [6]
-       iteration running
+       running, [4] last ``bist_start`` refused, [5] last completed test
+       failed, [6] iteration running
    * - 0x010
      - ITERATION
      - RO
@@ -342,7 +342,10 @@ both domains see it.
        counters cleared, ``eq_ready`` and ``dm_valid`` low, ``bist_done``
        and ``bist_fail`` low
      - keeps running; clk-domain accesses answer PSLVERR at once; an access
-       in progress when ``rst_n`` falls ends with PSLVERR
+       in progress when ``rst_n`` falls ends with PSLVERR, unless the clk
+       domain's answer has already reached the pclk half, which can happen
+       only when ``rst_n`` falls in the last three ``pclk`` cycles of the
+       access
    * - ``presetn`` alone
      - keeps running; a register write in flight is either completed whole
        or dropped
@@ -352,7 +355,9 @@ both domains see it.
      - as ``rst_n`` alone
      - as ``presetn`` alone
 
-After ``rst_n`` rises, clk-domain registers answer within 4 ``pclk`` cycles
-plus 3 ``clk`` cycles. An access that starts earlier completes with PSLVERR.
+After ``rst_n`` rises, clk-domain registers answer normally to every access
+that starts 6 ``pclk`` cycles or more later. An earlier access may complete
+with PSLVERR. The first access after ``presetn`` rises completes normally,
+with one or two extra wait states.
 The contents of the SRAMs are not cleared by either reset, and the canceller
 never reads a buffer that has not been written since reset.

@@ -46,6 +46,9 @@ module ici_tb;
   localparam int FIRST_ALLOWANCE  = 64;
   localparam int APB_TIMEOUT      = 400;
 
+  // An answer that reached the pclk half before rst_n did may complete normally
+  localparam real LATE_RESET_NS   = 60.0;
+
   // Clocks
   real clk_period_ns  = 10.937;
   real pclk_period_ns = 20.0;
@@ -533,7 +536,7 @@ module ici_tb;
 
   // Time after rst_n rises within which clk-domain registers answer
   function automatic real register_ready_ns();
-    return 4.0 * pclk_period_ns + 3.0 * clk_period_ns;
+    return 6.0 * pclk_period_ns;
   endfunction
 
   task automatic settle_after_reset();
@@ -1310,7 +1313,7 @@ module ici_tb;
             fail($sformatf("write that ended before rst_n fell answered PSLVERR (%0.1f ns)", offset));
         end else if (result.end_ns > rise_ns) begin
           fail($sformatf("write with rst_n %0.1f ns in was still open when rst_n rose", offset));
-        end else if (!result.error && ready_at_fall !== 1'b1) begin
+        end else if (!result.error && ready_at_fall !== 1'b1 && result.end_ns - fall_ns > LATE_RESET_NS) begin
           fail($sformatf("write with rst_n %0.1f ns in completed without PSLVERR", offset));
         end
         if (after !== IDLE_LIMIT_RESET)
