@@ -1,4 +1,4 @@
-# Ottrelite-ICI layout flow, synthesis to detailed placement
+# Ottrelite-ICI build, checks and layout flow
 
 FLOW_DIR ?= build/flow
 RTL ?= $(sort $(wildcard rtl/*.v))
@@ -19,6 +19,7 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
 include tools/tools.mk
 
 .PHONY: synth floorplan place ci-flow ci-checks eqcheck early check-floorplan image FORCE
+.PHONY: ci bench mutants coverage cases-check unit signoff
 .SECONDEXPANSION:
 
 synth: $(SYNTH_NETLIST)
@@ -89,5 +90,35 @@ early: $(FLOW_DIR)/detail_place.def
 check-floorplan: $(FLOW_DIR)/detail_place.def
 	$(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(check|FAIL|PASS)' $(LOGS)/check_floorplan.log; exit $$status
+
+# Function checks of the sign-off command, each in its own folder
+SIGNOFF_OUT := build/signoff
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# Generated test cases must equal their generator's output
+cases-check:
+	python3 model/gen_cases.py --check
+
+# Unit benches of the RTL
+unit:
+	sh tests/unit/transform/run.sh
+	sh tests/unit/derivative/run.sh
+	sh tests/unit/subtract/run.sh
+	sh tests/unit/output/run.sh
+	$(MAKE) -C tests/unit/control all
+
+# Continuous integration: every step runs, and the count of failures decides
+CI_STEPS ?= cases-check unit bench mutants ci-flow eqcheck early check-floorplan
+
+ci:
+	bash scripts/ci_steps.sh $(CI_STEPS)
 
 FORCE:
