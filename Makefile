@@ -17,6 +17,7 @@ export SYNTH_SDC := $(SDC)
 export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: synth floorplan place ci-flow ci-checks eqcheck early check-floorplan image FORCE
 .PHONY: ci bench mutants coverage cases-check unit signoff
@@ -116,7 +117,7 @@ unit:
 	$(MAKE) -C tests/unit/control all
 
 # Continuous integration: every step runs, and the count of failures decides
-CI_STEPS ?= cases-check unit bench mutants ci-flow eqcheck early check-floorplan
+CI_STEPS ?= cases-check unit bench mutants ci-flow eqcheck early check-floorplan scan-shift four-state check-iteration
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

@@ -912,6 +912,8 @@ module ici_tb;
     limit = case_mode == MODE_4K ? ITERATION_LIMIT_4K : ITERATION_LIMIT_2K;
     apb_read(ITERATION_ADDRESS, iteration, what);
     note($sformatf("ITERATION %0d cycles after %s", iteration[15:0], what));
+    if (case_mode == MODE_2K)
+      $display("FIGURE iter_cycles_2k %0d", iteration[15:0]);
     if (iteration[31:16] !== 16'h0 || iteration[15:0] == 16'h0 || iteration[15:0] > 16'(limit))
       fail($sformatf("ITERATION is %0d after %s, expected 1 to %0d", iteration, what, limit));
   endtask
@@ -988,7 +990,7 @@ module ici_tb;
       fail($sformatf("iteration figure %0d is above %0d cycles", figure_cycles, ITERATION_LIMIT_4K));
   endtask
 
-  // 2K QPSK and 4K 16-QAM with pilots, back to back
+  // 2K QPSK, 4K 16-QAM with pilots and 2K 64-QAM on the slicer thresholds, back to back
   task automatic test_modes();
     watchdog_cycles = 2_500_000;
     power_on_reset();
@@ -1003,6 +1005,9 @@ module ici_tb;
     run_case("qam16_4k back to back");
     check_iteration_limit("qam16_4k");
     check_symbols("after qam16_4k");
+    load_case("slicer_2k");
+    run_case("slicer_2k back to back");
+    check_symbols("after slicer_2k");
   endtask
 
   // 8K pass-through, started without twiddle tables

@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+"""Iteration cycles of 4K and 2K symbols, from the testbench's workload and modes runs."""
+
+import argparse
+import json
+import os
+import re
+import shlex
+import signal
+import subprocess
+import sys
+import time
+
+# A 4K iteration must fit 32,000 cycles, and a 2K one the 2K symbol at guard 1/32
+# (2,048 samples x 33/32 x 10 clk cycles per sample = 21,120 cycles).
+LIMIT_4K = 32000
+LIMIT_2K = 2048 * 33 // 32 * 10
+MODE_NAMES = {0: "2K", 1: "4K", 2: "8K"}
+LIMITS = {"2K": LIMIT_2K, "4K": LIMIT_4K}
+
+SRAM_MODELS = [
+    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist.v",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+]
+RUNS = ("workload", "modes")
+
+FIGURE = re.compile(r"^FIGURE iter_cycles_(4k|2k) (\d+)$")
+CASE = re.compile(r"^(\w+): case (\w+): mode (\d+),")
+AFTER_CASE = re.compile(r"^(\w+): ITERATION (\d+) cycles after (\w+)$")
+PER_SYMBOL = re.compile(r"^(\w+): symbol (\d+): (\d+) cycles from the last carrier of symbol \d+ "
+                        r"to the first word out, ITERATION (\d+)$")
+
+
+class CheckError(Exception):
+    pass
+
+
+def run_with_timeout(command, log, timeout):
+    """Exit status of command, or None when it ran past timeout and was stopped."""
+    process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+    try:
+        return process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        return None
+
+
+def parse_log(path):
+    """Figures of one run: (the 4K figure or None, [(mode, cycles, what)], bench verdict)."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no log {path}")
+    with open(path, errors="replace") as log:
+        lines = [line.rstrip("\n") for line in log]
+    figure = None
+    iterations = []
+    case_modes = {}
+    current_mode = None
+    for number, line in enumerate(lines, 1):
+        where = f"{path}:{number}"
+        match = CASE.match(line)
+        if match:
+            current_mode = int(match.group(3))
+            case_modes[match.group(2)] = current_mode
+        if line.startswith("FIGURE"):
+            match = FIGURE.match(line)
+            if not match:
+                raise CheckError(f"{where}: unparsed figure line: {line}")
+            if match.group(1) == "2k":
+                iterations.append((0, int(match.group(2)), f"2K figure ({where})"))
+                continue
+            if figure is not None:
+                raise CheckError(f"{where}: a second 4K figure")
+            figure = int(match.group(2))
+        elif "ITERATION" in line and not line.startswith("ERROR"):
+            match = AFTER_CASE.match(line)
+            if match:
+                case = match.group(3)
+                if case not in case_modes:
+                    raise CheckError(f"{where}: ITERATION after case {case}, whose mode was not printed")
+                iterations.append((case_modes[case], int(match.group(2)), f"{case} ({where})"))
+                continue
+            match = PER_SYMBOL.match(line)
+            if match:
+                if current_mode is None:
+                    raise CheckError(f"{where}: ITERATION before any case was printed")
+                iterations.append((current_mode, int(match.group(4)), f"symbol {match.group(2)} ({where})"))
+                continue
+            raise CheckError(f"{where}: unparsed ITERATION line: {line}")
+    passed = "BENCH PASS" in lines and "BENCH FAIL" not in lines
+    return figure, iterations, passed
+
+
+def bench_runs(design_path):
+    with open(design_path) as design_file:
+        design = json.load(design_file)
+    bench = design["bench"]
+    plusargs = {}
+    for entry in bench["plusargs"]:
+        words = entry.split()
+        for run in RUNS:
+            if f"+test={run}" in words and run not in plusargs:
+                plusargs[run] = words
+    missing = [run for run in RUNS if run not in plusargs]
+    if missing:
+        raise CheckError(f"{design_path} has no bench run {' '.join('+test=' + run for run in missing)}")
+    period = design["clocks"][0]["period_ns"]
+    files = list(design["files"]) + list(bench["files"])
+    absent = [path for path in files if not os.path.isfile(path)]
+    if absent:
+        raise CheckError(f"missing files: {' '.join(absent)}")
+    return files, plusargs, period
+
+
+def run_bench(arguments):
+    files, plusargs, period = bench_runs(arguments.design)
+    pdk = os.environ.get("PDK_ROOT")
+    if not pdk:
+        raise CheckError("PDK_ROOT is not set")
+    kit = os.path.join(pdk, "ihp-sg13g2", "libs.ref")
+    os.makedirs(arguments.build, exist_ok=True)
+    file_list = os.path.join(arguments.build, "bench.f")
+    with open(file_list, "w") as listing:
+        listing.write("-DFUNCTIONAL\n")
+        for model in SRAM_MODELS:
+            listing.write(os.path.join(kit, "sg13g2_sram", "verilog", model) + "\n")
+        listing.write(os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v") + "\n")
+        listing.write("-v " + os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v") + "\n")
+        for path in files:
+            listing.write(os.path.abspath(path) + "\n")
+    logs = []
+    for run in RUNS:
+        log_path = os.path.join(arguments.build, f"bench_{run}.log")
+        command = shlex.split(arguments.simulator) + ["-f", file_list] + plusargs[run] + [f"+period_ns={period}"]
+        start = time.time()
+        with open(log_path, "w") as log:
+            status = run_with_timeout(command, log, arguments.timeout)
+        if status is None:
+            raise CheckError(f"the {run} run timed out after {arguments.timeout:.0f} s (log {log_path})")
+        print(f"check iteration: {run} run took {time.time() - start:.0f} s, log {log_path}")
+        if status != 0:
+            raise CheckError(f"the {run} run exited with {status} (log {log_path})")
+        logs.append(log_path)
+    return logs
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log", action="append", default=[], help="read this bench log instead of running")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--build", default="build/checks/iteration")
+    parser.add_argument("--simulator", help="simulator command, given a file list with -f")
+    parser.add_argument("--timeout", type=float, default=300.0)
+    arguments = parser.parse_args()
+
+    problems = []
+    figure = None
+    iterations = []
+    try:
+        if arguments.log:
+            logs = arguments.log
+        elif arguments.simulator:
+            logs = run_bench(arguments)
+        else:
+            raise CheckError("give --log or --simulator")
+        for path in logs:
+            log_figure, log_iterations, passed = parse_log(path)
+            if not passed:
+                problems.append(f"{path} does not end in BENCH PASS")
+            if log_figure is not None:
+                if figure is not None:
+                    raise CheckError(f"{path}: a second 4K figure")
+                figure = log_figure
+            iterations += log_iterations
+    except (CheckError, OSError, ValueError, KeyError, TypeError) as error:
+        print(f"check iteration: {error}")
+        print("FAIL: check iteration")
+        return 1
+
+    # 4K figure at the ports
+    if figure is None:
+        problems.append("no FIGURE iter_cycles_4k line")
+    else:
+        verdict = "within" if figure <= LIMIT_4K else "above"
+        print(f"check iteration: FIGURE iter_cycles_4k {figure}, {verdict} {LIMIT_4K}")
+        if figure > LIMIT_4K:
+            problems.append(f"iter_cycles_4k {figure} is above {LIMIT_4K}")
+
+    # ITERATION register per mode
+    for mode_name, limit in LIMITS.items():
+        values = [(cycles, what) for mode, cycles, what in iterations if MODE_NAMES.get(mode) == mode_name]
+        if not values:
+            problems.append(f"no {mode_name} ITERATION value")
+            continue
+        worst = max(cycles for cycles, _ in values)
+        verdict = "within" if worst <= limit else "above"
+        print(f"check iteration: {mode_name} ITERATION at most {worst} over {len(values)} readings, {verdict} {limit}")
+        for cycles, what in values:
+            if cycles == 0 or cycles > limit:
+                problems.append(f"{mode_name} ITERATION {cycles} after {what}, expected 1 to {limit}")
+
+    for problem in problems:
+        print(f"check iteration: {problem}")
+    if problems:
+        print("FAIL: check iteration")
+        return 1
+    print(f"PASS: check iteration, 4K figure {figure} of {LIMIT_4K}, 2K within {LIMIT_2K}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
