@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.33 ns setup uncertainty. Placement runs
+have ideal clocks and estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 01a
+     - detailed placement
+     - -1.86
+     - -237
+     - not judged
+     - not routed
+     - not routed
+     - 751,436 (synthesis)
+     - ``01_trial_placement.rst``
+   * - 01b
+     - detailed placement
+     - +0.60
+     - 0
+     - +1.02 (removal, ideal clocks)
+     - 1 gcell edge in a trial global route
+     - not routed
+     - 751,436 (synthesis)
+     - ``01_trial_placement.rst``
