@@ -70,6 +70,9 @@ VDD and VSS pair placed over their stub band, and the core's TopMetal1
 pitch is offset from it. All 1,856 Metal4 supply shapes of the twelve macros
 lie under a via.
 
-Not checked in this run: clock tree, routing, hold with propagated clocks,
-and the equivalence proof, which ran out of its budget on this netlist and
-passed after the sequencer's out-of-range reads were removed.
+The equivalence proof of the stitched netlist against the RTL passes in
+about 20 s, from reset with free registers, because the reference holds x
+at the unreachable defaults of complete selects, and an x can only be
+matched with free registers. A register-paired run was refused for that
+reason. Not checked in this run: clock tree, routing and hold with
+propagated clocks.
