@@ -57,5 +57,7 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
 ``clk`` and chain 7 on ``pclk``. Shift runs both clocks at 25 MHz with
-``scan_en`` high. ``scan_mode`` high takes the internal resets straight from
-the reset ports.
+``scan_en`` and ``scan_mode`` high. ``scan_mode`` high takes the internal
+resets straight from the reset ports. Each ``scan_out`` is gated by
+``scan_en``, so it stays low in functional mode, and the functional SDC
+takes ``scan_in`` as held low outside test, which the chip must ensure.

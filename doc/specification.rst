@@ -532,3 +532,90 @@ the capture flops at each macro's pins, one cycle after the read, so only
 twelve fail bits cross the die and the 9.1 ns read is timed by the ``A_CLK``
 arcs. The BIST controller drives the compare enable and the expected bit two
 cycles after it drives the read on the macro's BIST pins.
+
+Floorplan
+---------
+
+Every SRAM has its pins on one long edge and blocks Metal1 to Metal4, so the
+macros stand in two rows along the north and south core edges with their pin
+edges facing a central street that runs west to east. Every bus stays in the
+street, and no signal crosses a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - west to east
+   * - north row, pins down
+     - buffer 0 even, buffer 1 even, buffer 2 even, work 0, work 1
+   * - south row, flipped, pins up
+     - buffer 0 odd, buffer 1 odd, buffer 2 odd, a channel of about 120 um,
+       work 2, work 3
+   * - east edge, turned, pins west
+     - twiddle 0 above and twiddle 1 below the demapper pins
+
+The core area follows from the first synthesis. The cells take 751,436 um2
+and the twelve macros 4,165,911 um2, so 52% utilization needs a core of
+9.46 mm2, which at 2:1 is 4,350.7 x 2,173.5 um. The north row is 3,724 um
+long (three 784.5 um buffers and two 685.5 um work macros), which leaves
+about 430 um at the east end of the north row for the twiddle table's
+191 um and the demapper's output logic. The street is 920 um high between
+the buffer rows (2,173.5 - 2 x 626.7) and 1,403 um between the work rows
+(2,173.5 - 2 x 385.4). The south pins enter through the channel between
+buffer 2 odd and work 2, and the sequencer, the register file and the BIST
+controller stand at its mouth. Equalizer pins are on the west edge (Metal3
+and Metal5), demapper pins on the east edge, and APB, clocks, resets, BIST
+and scan on the south edge (Metal2 and Metal4). Soft blockages keep logic out
+of the gaps between macros and out of the channel mouth.
+
+The flops of the port interfaces are held in a 40 um band at the west and
+east ends of the street, and the flops at each macro's pins in a 40 um band
+along its pin edge, so that the 9.1 ns SRAM reads and the port budgets have
+short wires.
+
+Power grid
+----------
+
+The grid has Metal1 rails and TopMetal1 straps running north to south over
+the whole core, which are also the block's supply pins. Metal5 straps run
+west to east over each macro, where they meet its Metal4 supply pins. Most of
+a macro's ``VDD!`` pins are Metal4 stubs only 38.8 um tall (47.0 um on the
+two-port macros) at the pin edge, so every macro gets one VDD and one VSS
+Metal5 strap inside that band, placed by the stubs' geometry and not by the
+drop. ``VDDARRAY!`` joins VDD. The twiddle tables are turned, so their stubs
+run parallel to Metal5 and are fed by a TopMetal1 pair over their stub band.
+
+The street has no Metal5 straps. Metal5 runs in the same direction as the
+Metal1 rails, so a Metal5 strap over the street would cut the rails below it
+off from their via stacks to TopMetal1. The street's cells are fed from
+TopMetal1 through those via stacks. Nothing is drawn on TopMetal2, which
+belongs to the chip.
+
+Sizes
+-----
+
+The first synthesis sets the planned size. There is no sizing parameter, so
+the count below is what the function needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells after synthesis (estimate from unit runs)
+   * - transform engine (two lanes with a complex multiplier each)
+     - about 17,500
+   * - output stage (reciprocal, 17-word FIFO)
+     - about 11,500
+   * - subtract-and-decide
+     - about 7,300
+   * - derivative unit
+     - about 4,400
+   * - buffer manager and equalizer input
+     - about 4,200
+   * - sequencer, registers, handshake, memory BIST
+     - about 1,800
+   * - whole block, synthesized
+     - 50,387, of which 12 macros and 6,927 registers
+
+The unit figures come from synthesis of each unit alone, so they add up to
+slightly more than the whole block. Clock-tree and hold cells come on top.
