@@ -611,11 +611,14 @@ the count below is what the function needs.
    * - derivative unit
      - about 4,400
    * - buffer manager and equalizer input
-     - about 4,200
-   * - sequencer, registers, handshake, memory BIST
-     - about 1,800
+     - about 4,200 (6 macros aside)
+   * - sequencer
+     - about 730
+   * - registers, handshake, memory BIST
+     - not synthesized alone (about 300 flops)
    * - whole block, synthesized
      - 50,387, of which 12 macros and 6,927 registers
 
-The unit figures come from synthesis of each unit alone, so they add up to
-slightly more than the whole block. Clock-tree and hold cells come on top.
+The unit figures come from synthesis of each unit alone and are only a
+guide. The whole block's count is the planned size. Clock-tree and hold
+cells come on top.
