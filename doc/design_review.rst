@@ -26,8 +26,9 @@ rows C1 to C5 from a second one.
        IFFT stage scales the sum (even address), the first FFT stage input b
        (odd address).
      - model against its floating-point reference (``model/gain.py``);
-       bench runs ``workload``, ``qpsk_2k`` and ``qam16_4k``, bit-exact
-       against the model
+       bench runs ``workload`` and ``modes`` (cases ``qpsk_2k`` and
+       ``qam16_4k``), bit-exact against the model; transform unit bench
+       after every stage
    * - R2
      - Boosted pilots and TPS carriers entered the derivative as QAM points.
        In QPSK carrier 0 (4/3 + 0j) became (0.707, +-0.707), about 9% of the
@@ -52,14 +53,16 @@ rows C1 to C5 from a second one.
      - medium
      - Tables hold angles 1 to 512, and multiples of 90 degrees are exact
        rotations. One APB window writes both tables.
-     - model and bench use the real table; case ``twiddle_4k``
+     - model and bench use the real table; case ``twiddle_4k`` in bench
+       run ``twiddle``, and ``model/twiddle_coverage.py``
    * - R5
      - Clock gates enabled by their unit's pass alone would stop arrival
        writes during the FFT, the output stage after write-back and in 8K,
        and the work RAM during the derivative pass and write-back.
      - medium
      - Each gate's enable covers every activity that touches its unit.
-     - gate-level simulation of every bench run; bench run ``pass_8k``
+     - bench run ``pass8k`` and the clock-gated RTL in every run;
+       gate-level simulation of every run in the whole sign-off run
    * - L1
      - ``rst_n`` alone while firmware writes: the pclk half waited for a clk
        half in reset and ``apb_pready`` stayed low. ``presetn`` alone
@@ -130,8 +133,8 @@ rows C1 to C5 from a second one.
      - high
      - One VDD and one VSS Metal5 strap per macro inside the pin-edge band,
        placed by geometry.
-     - grid script check of every macro's supply shapes; sign-off grid and
-       LVS
+     - ``make check-floorplan`` (every macro supply shape under a via);
+       sign-off grid and LVS
    * - B5
      - The cell table was too low: one complex multiplier is about 4,300
        cells, the output stage about 6,500, and clock-tree and hold cells
@@ -148,8 +151,8 @@ rows C1 to C5 from a second one.
      - high
      - A guard field in CONTROL, changed only while stopped, selects the ramp
        constant G = 2^26/(N + G_samples) scaled to 4K.
-     - ``model/gain.py`` at guard 1/32 and 1/4; bench run ``qam16_4k``
-       (guard 1/4)
+     - ``model/gain.py`` at guard 1/32 and 1/4; case ``qam16_4k``
+       (guard 1/4) in bench run ``modes``
    * - C2
      - "Stopped" was reached when the input closed, while two symbols were
        still unprocessed or unsent. A constellation change or a memory test
