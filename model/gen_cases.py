@@ -29,6 +29,7 @@ class Case(NamedTuple):
     unused_bits: bool = False
     gap: Optional[int] = None
     directed: bool = False
+    ties: bool = False
 
 
 CASES = (
@@ -38,6 +39,7 @@ CASES = (
     Case('pass_8k', model.MODE_8K, model.QAM16, 0, 2, 104, unused_bits=True),
     Case('gap_2k', model.MODE_2K, model.QAM64, 1, 5, 105, gap=1),
     Case('twiddle_4k', model.MODE_4K, model.QAM64, 0, 3, 106, directed=True),
+    Case('slicer_2k', model.MODE_2K, model.QAM64, 3, 3, 107, ties=True),
 )
 
 # Directed twiddle case. The derivative pass writes T u into bin b and -T u
@@ -79,11 +81,84 @@ def directed_words(symbols, constellation):
     return words
 
 
+# Directed slicer case. Every data carrier of the cancelled symbol gets a
+# channel whose kq E is a multiple of 2048 and a Y' on a decision threshold
+# of the write-back, 4096 P = 2 m kq E on both axes, or one LSB of Y' away
+# from it. In 64-QAM these channels are the multiples of 128 with an even
+# E / 128^2. The pairs are drawn in random order, because there are more of
+# them than data carriers.
+TIE_CHANNELS = ((256, 0), (0, 256), (-256, 0), (0, -256), (128, 128), (-128, 128),
+                (128, -128), (-128, -128), (512, 0), (0, -512), (384, 128), (-128, 384))
+TIE_OFFSETS = ((0, 0), (0, 0), (1, 0), (-1, 0), (0, 1), (0, -1))
+
+
+def tie_points(constellation):
+    """(H, Y') pairs, each with Y' on a threshold of both axes or next to one."""
+    half = model.LEVELS[constellation] // 2
+    scale = model.SLICER_SCALE[constellation]
+    levels = range(-(half - 1), half)
+    points = []
+    for h_re, h_im in TIE_CHANNELS:
+        for m_re in levels:
+            for m_im in levels:
+                # Y' = (m_re + j m_im) kq H / 2048, where it is a whole number
+                y_re = scale * (m_re * h_re - m_im * h_im)
+                y_im = scale * (m_re * h_im + m_im * h_re)
+                if y_re % 2048 or y_im % 2048:
+                    continue
+                for d_re, d_im in TIE_OFFSETS:
+                    points.append(((h_re, h_im), (y_re // 2048 + d_re, y_im // 2048 + d_im)))
+    return points
+
+
+def tie_words(symbols, case, table):
+    """Symbol 1 with its data carriers on the slicer thresholds after cancellation.
+
+    The ICI estimate depends only on the neighbours' channel and the
+    decisions of symbol 1, so it is computed first and Y is set to the
+    wanted Y' plus the estimate.
+    """
+    _, stages = model.transform_size(case.mode)
+    half = model.LEVELS[case.constellation] // 2
+    scale = model.SLICER_SCALE[case.constellation]
+    words = [list(symbol.words) for symbol in symbols]
+    work = model.derivative(words[0], words[2], words[1], case.constellation, case.mode)
+    work = model.transform(work, case.mode, case.guard, table)
+    points = tie_points(case.constellation)
+    order = np.random.default_rng(case.seed).permutation(len(points))
+    used = []
+    for c, word in enumerate(words[1]):
+        carrier = model.unpack_carrier(word)
+        if carrier.carrier_class != model.DATA:
+            continue
+        (h_re, h_im), (wanted_re, wanted_im) = points[order[len(used) % len(points)]]
+        used.append(((h_re, h_im), (wanted_re, wanted_im)))
+        ici_re, ici_im = model.unpack_sample(work[c])
+        y_re = wanted_re + model.round_shift(ici_re, 16 - stages)
+        y_im = wanted_im + model.round_shift(ici_im, 16 - stages)
+        if model.saturate(y_re, 12) != y_re or model.saturate(y_im, 12) != y_im:
+            raise ValueError(f'carrier {c}: Y ({y_re}, {y_im}) does not fit 12 bits')
+        words[1][c] = with_channel(model.pack_carrier(carrier._replace(y_re=y_re, y_im=y_im)), h_re, h_im)
+        new = model.unpack_carrier(model.writeback(words[1][c], work[c], case.constellation, case.mode))
+        if (new.y_re, new.y_im) != (wanted_re, wanted_im):
+            raise ValueError(f'carrier {c}: Y\' is ({new.y_re}, {new.y_im}), not ({wanted_re}, {wanted_im})')
+    for axis in (0, 1):
+        for m in range(-(half - 1), half):
+            ties = sum(1 for (h_re, h_im), (y_re, y_im) in used
+                       if 4096 * model.correlate(y_re, y_im, h_re, h_im)[axis]
+                       == 2 * m * scale * (h_re * h_re + h_im * h_im))
+            if ties == 0:
+                raise ValueError(f'no carrier meets threshold m = {m} on axis {axis}')
+    return words
+
+
 def case_words(case, table):
     symbols = channel.simulate(case.mode, case.constellation, case.guard, case.count,
                                DOPPLER, SNR_DB, case.seed, case.unused_bits)
     if case.directed:
         words = directed_words(symbols, case.constellation)
+    elif case.ties:
+        words = tie_words(symbols, case, table)
     else:
         words = [symbol.words for symbol in symbols]
     breaks = () if case.gap is None else (case.gap,)
@@ -205,6 +280,7 @@ NOTES = {
     'pass_8k': 'pass-through, unused decision bits random',
     'gap_2k': 'idle gap after symbol 1, so symbol 2 is a first symbol',
     'twiddle_4k': 'directed, see below',
+    'slicer_2k': 'directed, see below',
 }
 
 README_TAIL = """
@@ -222,6 +298,13 @@ operands, including P = 0 and P = 1,024 (exact rotations) and P = 512 (the 45
 degree word). A change of {lsb} LSB in the cosine or sine of any one table word
 changes the demapper output of symbol 1, and so does a rounded rotation in
 place of an exact one or the 45 degree word read as angle 0.
+
+In ``slicer_2k`` every data carrier of symbol 1 has a channel H that is a
+multiple of 128 on each axis (such as 256 + 0j or 128 + 128j), and Y is
+chosen so that Y' after cancellation meets a slicer threshold exactly,
+``4096 P = 2 m kq E`` for m from -3 to 3 on both axes, or lies one LSB of Y'
+to either side of it. A threshold that is met counts, so an exact tie gives
+the higher level index.
 """
 
 

@@ -70,3 +70,10 @@ scheme = "qualified"
 from = ["u_control.data_q", "u_control.error_q"]
 to = ["u_registers.read_data_q", "u_registers.error_q"]
 reason = "response payload, held while the acknowledge is high; the pclk half takes it on the synchronized acknowledge"
+
+# The SYMBOLS counter's upper bits need 4,097 symbols, about 7 million
+# cycles, which is too long to repeat on the gate-level netlists.
+[[extra_bench]]
+top = "ici_tb"
+files = ["tb/ici_tb.sv"]
+plusargs = ["+test=symbols"]

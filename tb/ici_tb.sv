@@ -1249,6 +1249,113 @@ module ici_tb;
     check_symbols("after the stops");
   endtask
 
+  // Long count. Every symbol is followed by a pause beyond IDLE_LIMIT, so none
+  // is cancelled and each one is sent as it came. SYMBOLS passes 4,096 sent.
+  localparam int COUNT_SYMBOLS    = 4097;
+  localparam int COUNT_IDLE_LIMIT = 6;
+
+  bit repeat_checks = 1'b0;
+  int repeat_order [MAX_SYMBOLS];
+  int repeat_length = 0;
+  int repeat_received = 0;
+
+  // Word w of the repeated stream is carrier w mod K of the next symbol in repeat_order
+  function automatic int repeat_index(input int word);
+    return repeat_order[(word / case_carriers) % repeat_length] * case_carriers + word % case_carriers;
+  endfunction
+
+  always @(posedge clk)
+    if (repeat_checks && rst_n === 1'b1 && dm_valid === 1'b1 && dm_ready) begin
+      if (dm_data !== dm_words[repeat_index(repeat_received)][41:0]) begin
+        dm_mismatches++;
+        if (dm_mismatches <= 8)
+          fail($sformatf("repeated symbol %0d carrier %0d: got %h (%s), expected %h (%s)",
+                         repeat_received / case_carriers, repeat_received % case_carriers,
+                         dm_data, carrier_fields(dm_data),
+                         dm_words[repeat_index(repeat_received)][41:0],
+                         carrier_fields(dm_words[repeat_index(repeat_received)][41:0])));
+        else
+          errors++;
+      end
+      repeat_received++;
+    end
+
+  // This driver changes its inputs at the falling edge of clk rather than a
+  // fifth of a period after the rising one. That saves the simulator a time
+  // step in every cycle of this long run, and no flop samples the equalizer
+  // port at the falling edge.
+  task automatic drive_repeated(input int first, input int last);
+    longint target;
+    int idle;
+    for (int s = first; s <= last; s++) begin
+      for (int w = 0; w < case_carriers; w++) begin
+        target = eq_transfers + 1;
+        eq_valid = 1'b1;
+        eq_data = eq_words[repeat_index(s * case_carriers + w)][61:0];
+        do
+          @(negedge clk);
+        while (eq_transfers < target);
+      end
+
+      // The idle count runs only while eq_ready is high, and so does this one
+      eq_valid = 1'b0;
+      idle = 0;
+      while (idle < COUNT_IDLE_LIMIT + 4) begin
+        if (eq_ready === 1'b1)
+          idle++;
+        eq_data = {random_word(), random_word()};
+        @(negedge clk);
+      end
+    end
+    tick();
+  endtask
+
+  task automatic wait_repeated(input int words, input longint timeout_cycles);
+    longint deadline;
+    deadline = cycle + timeout_cycles;
+    while (repeat_received < words && cycle < deadline)
+      tick();
+  endtask
+
+  task automatic test_symbols();
+    int words;
+    watchdog_cycles = longint'(COUNT_SYMBOLS) * longint'(carriers_of_mode(MODE_2K) + 64) + 200_000;
+    power_on_reset();
+    load_twiddles();
+    load_case("gap_2k");
+    apb_write(IDLE_LIMIT_ADDRESS, COUNT_IDLE_LIMIT, "short idle limit");
+    configure(case_mode, case_constellation, case_guard);
+    start_canceller("long count");
+
+    // Symbols of the case that it sends as they came
+    begin_pass();
+    stream_checks = 1'b0;
+    repeat_length = 0;
+    for (int s = 0; s < case_symbols; s++)
+      if (!symbol_cancelled[s])
+        repeat_order[repeat_length++] = s;
+    repeat_received = 0;
+    repeat_checks = 1'b1;
+
+    // One short of 4,096, then past it
+    drive_repeated(0, COUNT_SYMBOLS - 3);
+    words = (COUNT_SYMBOLS - 2) * case_carriers;
+    wait_repeated(words, 4 * case_carriers);
+    if (repeat_received != words)
+      fail($sformatf("%0d of %0d words sent after %0d symbols", repeat_received, words, COUNT_SYMBOLS - 2));
+    sent_expected = COUNT_SYMBOLS - 2;
+    check_symbols("one symbol short of 4,096");
+    drive_repeated(COUNT_SYMBOLS - 2, COUNT_SYMBOLS - 1);
+    stop_canceller(100_000, "long count");
+    words = COUNT_SYMBOLS * case_carriers;
+    if (repeat_received != words)
+      fail($sformatf("%0d of %0d words sent after %0d symbols", repeat_received, words, COUNT_SYMBOLS));
+    repeat_checks = 1'b0;
+    note($sformatf("%0d symbols sent as they came, %0d words differ", COUNT_SYMBOLS, dm_mismatches));
+    sent_expected = COUNT_SYMBOLS;
+    check_symbols($sformatf("after %0d symbols", COUNT_SYMBOLS));
+  endtask
+
   // Resets
   real sweep_step_ns = 2.7;
 
@@ -1795,6 +1902,7 @@ module ici_tb;
       "resets":   test_resets();
       "twiddle":  test_twiddle();
       "bist":     test_bist();
+      "symbols":  test_symbols();
       default:    fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();
