@@ -10,3 +10,7 @@ PICTURE = openroad -threads $(PNR_THREADS) -no_splash -exit
 CHECK_THREADS ?= 3
 CHECK_SIMULATION = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps
 CHECK_GATE_SIMULATION = $(CHECK_SIMULATION) -nospecify
+
+# Skew bound of the router's own tree builder, and the GDS merge
+export LAYOUT_TREE_OPTIONS := -max_skew 0.15
+GDS_MERGE = klayout -zz -r
