@@ -123,3 +123,6 @@ ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
 FORCE:
+
+# Clock tree to GDS and the hand-off views; included last, after .SECONDEXPANSION
+include flow/backend.mk

@@ -84,8 +84,9 @@ set core [$block getCoreArea]
 set port_depth [expr {round($port_band_depth * $dbu)}]
 set south_buffer [[find_instance [lindex $south_row 0]] getBBox]
 set north_buffer [[find_instance [lindex $north_row 0]] getBBox]
-port_band west_ports [list [$core xMin] [expr {[$south_buffer yMax] + $halo}] \
-    [expr {[$core xMin] + $port_depth}] [expr {[$north_buffer yMin] - $halo}]] [port_flops $west_pins]
+# The west band stops short of the buffer macros' pin bands, which it would otherwise overlap.
+port_band west_ports [list [$core xMin] [expr {[$south_buffer yMax] + $halo + $depth}] \
+    [expr {[$core xMin] + $port_depth}] [expr {[$north_buffer yMin] - $halo - $depth}]] [port_flops $west_pins]
 set upper [[find_instance $east_upper] getBBox]
 set lower [[find_instance $east_lower] getBBox]
 port_band east_ports [list [expr {[$core xMax] - $port_depth}] [expr {[$lower yMax] + $halo}] \

@@ -1,0 +1,83 @@
+# ECO on the routed database: timing on extracted wires, repair, incremental route
+source flow/backend_settings.tcl
+set ::clock_tree_built 1
+load_scenes fill
+set_dont_use $dont_use_cells
+set reports $build_dir/reports
+set block [ord::get_db_block]
+
+foreach {mode sdc} $mode_sdc {
+    foreach corner {slow fast} {
+        read_spef -corner ${mode}_$corner $build_dir/fill_$corner.spef
+    }
+}
+timing_summary routed
+# Fanout is left out: the antenna diodes count as loads to the repair but not to the fanout rule.
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_limits_before.txt
+
+proc worst {side} {
+    tcl::mathfunc::min {*}[lmap scene [sta::scenes] { worst_slack -$side -scene [$scene name] }]
+}
+set limits [expr {[file size $reports/eco_limits_before.txt] > 0}]
+set added 0
+set changed 0
+set touched {}
+if {[worst max] >= 0 && [worst min] >= 0 && !$limits} {
+    puts "eco: nothing to fix on the routed database"
+} else {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    if {$limits} {
+        repair_design
+    }
+    if {[worst max] < 0} {
+        repair_timing -setup -setup_margin 0 -skip_pin_swap
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+
+    # Wires of every net whose pins were added, resized or moved are routed again.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $placed $name]} {
+            incr added
+        } elseif {[dict get $placed $name] ne $now} {
+            incr changed
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { lappend touched $net }
+        }
+    }
+    set touched [lsort -unique $touched]
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    if {[check_antennas -report_file $reports/eco_antennas.rpt] > 0} {
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        detailed_placement
+        detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+        check_antennas -report_file $reports/eco_antennas.rpt
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+}
+puts "eco: $added cells added, $changed resized or moved, [llength $touched] nets routed again"
+set report [open $reports/eco_cells.txt w]
+puts $report "added_cells $added"
+puts $report "changed_cells $changed"
+puts $report "rerouted_nets [llength $touched]"
+close $report
+save_stage eco_fix
