@@ -35,3 +35,12 @@ have ideal clocks and estimated wires.
      - not routed
      - 751,436 (synthesis)
      - ``01_trial_placement.rst``
+   * - 02
+     - GDS (older RTL)
+     - +1.038
+     - 0
+     - +0.099 (shift, fast)
+     - 0
+     - 0 router violations
+     - 61,816 placed cells, 54.06%
+     - ``02_first_route.rst``
