@@ -20,7 +20,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: synth floorplan place ci-flow ci-checks eqcheck early check-floorplan image FORCE
-.PHONY: ci bench mutants coverage cases-check unit signoff
+.PHONY: ci bench mutants coverage cases-check unit signoff signoff-run
 .SECONDEXPANSION:
 
 synth: $(SYNTH_NETLIST)
@@ -115,6 +115,16 @@ unit:
 	sh tests/unit/subtract/run.sh
 	sh tests/unit/output/run.sh
 	$(MAKE) -C tests/unit/control all
+
+# Whole sign-off from the sources: layout to GDS, the sign-off command, then
+# the project's own checks of what the command does not measure
+SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iteration
+
+signoff: final
+	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole
 
 # Continuous integration: every step runs, and the count of failures decides
 CI_STEPS ?= cases-check unit bench mutants ci-flow eqcheck early check-floorplan scan-shift four-state check-iteration

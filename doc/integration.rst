@@ -2,9 +2,9 @@ Integration notes
 =================
 
 Ottrelite-ICI is delivered as a hard block for the top level of the
-demodulator: GDS, LEF, Liberty for the slow, typical and fast corners, the
-final netlist, SPEF and the SDC of each mode. ``make handoff`` builds them
-into ``build/handoff/``. This page lists what the top level has to do for the
+demodulator: GDS, LEF, Liberty for the slow and fast corners, the final
+netlist, SPEF, the SDC of each mode and the pin order. ``make handoff``
+builds them into ``build/flow/handoff/``. This page lists what the top level has to do for the
 block to work as specified.
 
 Starting the canceller
@@ -41,8 +41,8 @@ ports 5.5 ns on ``clk``. Inputs are taken as driven by ``sg13g2_buf_4``
 (clocks by ``sg13g2_buf_8``) and outputs as loaded with 10 fF. The
 equalizer ports are on the west edge, the demapper ports on the east edge,
 and APB, clocks, resets, BIST and scan on the south edge. The pin order is
-written by the flow to ``build/handoff/ici.pins`` and is frozen with the
-ECO.
+written by the flow to ``build/flow/handoff/ici_pins.txt`` and is frozen
+with the ECO.
 
 Power
 -----
