@@ -44,3 +44,12 @@ have ideal clocks and estimated wires.
      - 0 router violations
      - 61,816 placed cells, 54.06%
      - ``02_first_route.rst``
+   * - 03
+     - GDS, whole sign-off PASS
+     - +0.784
+     - 0
+     - +0.091 (shift, fast)
+     - 0
+     - 0
+     - 61,836 placed cells, 54.09%
+     - ``03_signoff.rst``
