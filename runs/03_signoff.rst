@@ -1,8 +1,9 @@
 Run 03: rebuild from the frozen RTL and the whole sign-off
 ==========================================================
 
-The flow was run from a clean checkout (``make final``, then ``make
-handoff``) on the RTL of commit c1c95e6 with the two fixes of run 02, and
+The flow of commit 613d301, with the two fixes of run 02, was run from a
+clean checkout (``make final``, then ``make handoff``). Its RTL is that of
+commit c1c95e6, which is the frozen RTL, and
 the whole sign-off run (``signoff run signoff/ici.toml --record``) gave
 SIGNOFF PASS with 29 checks passed and frozen, rebuilt, levels, faults and
 record not applicable. Its summary lines are in ``03/signoff_summary.txt``.
@@ -56,7 +57,7 @@ The kit's extra DRC rules and its density rules were not run (``[decks]
 extra_rules = false``; no metal fill is drawn). The IR drop is computed with
 ideal supplies at all 43 TopMetal1 pin shapes of each rail, so the chip's
 own grid drop comes on top of the block's 0.10%. The rtl check rests 979 of
-24,179 compare points on 20,000 random cycles instead of a proof. The SPEF
-of the slow and fast corners are the same file scaled by the sign-off
-command, because the kit's extraction rules have one model. Three mutants
+24,179 compare points on 20,000 random cycles instead of a proof. The kit's
+extraction rules are nominal only, so the sign-off command takes the slow and
+fast RC as 1.12 and 0.88 times the nominal capacitance. Three mutants
 survive with reasons in ``README.rst``.
