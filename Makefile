@@ -118,7 +118,7 @@ unit:
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then
 # the project's own checks of what the command does not measure
-SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iteration
+SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iteration check-topmetal2
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -127,7 +127,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole
 
 # Continuous integration: every step runs, and the count of failures decides
-CI_STEPS ?= cases-check unit bench mutants ci-flow eqcheck early check-floorplan scan-shift four-state check-iteration
+CI_STEPS ?= cases-check unit bench mutants coverage ci-flow eqcheck early check-floorplan scan-shift four-state check-iteration
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

@@ -6,8 +6,9 @@ SCAN_NETLIST ?= $(FLOW_DIR)/scan_stitch.v
 SCAN_REPORT ?= $(FLOW_DIR)/logs/scan_stitch.log
 FOUR_STATE_REPLACE ?=
 ITERATION_LOGS ?=
+PYTHON_EXE ?= python3
 
-.PHONY: scan-shift four-state check-iteration
+.PHONY: scan-shift four-state check-iteration check-topmetal2
 
 # Reads what make ci-flow left and builds nothing, so a missing netlist or report fails
 scan-shift:
@@ -22,3 +23,7 @@ four-state:
 check-iteration:
 	python3 scripts/check_iteration.py --design design.json --build $(CHECKS_DIR)/iteration \
 	    $(if $(ITERATION_LOGS),$(addprefix --log ,$(ITERATION_LOGS)),--simulator "$(CHECK_SIMULATION)")
+
+# TopMetal2 belongs to the chip: the block's GDS must leave it empty
+check-topmetal2: $(FLOW_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_DIR)/final.gds
