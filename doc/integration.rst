@@ -48,9 +48,10 @@ Power
 -----
 
 The supply pins are the TopMetal1 straps, VDD and VSS, running north to
-south over the whole block. TopMetal2 is left free for the chip's grid. The
-block's share of the static IR-drop budget is given in the sign-off report of
-each revision.
+south over the whole block, 43 of each. TopMetal2 is left free for the
+chip's grid. On the 4K workload the block draws 23.4 mW, and its own static
+drop is 0.10% (1.19 mV) with ideal supplies at every TopMetal1 pin, so the
+chip's grid may take almost all of the 3% budget.
 
 Scan
 ----
