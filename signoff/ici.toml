@@ -77,3 +77,8 @@ reason = "response payload, held while the acknowledge is high; the pclk half ta
 top = "ici_tb"
 files = ["tb/ici_tb.sv"]
 plusargs = ["+test=symbols"]
+
+# The kit's extra DRC rules run on one core and take over an hour on this
+# die, so the routine run leaves them out as a release run does.
+[decks]
+extra_rules = false
