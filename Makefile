@@ -19,7 +19,7 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place ci-flow ci-checks eqcheck early check-floorplan image FORCE
+.PHONY: synth floorplan place ci-flow ci-checks equivalence early check-floorplan image FORCE
 .PHONY: ci bench mutants coverage cases-check unit signoff signoff-run
 .SECONDEXPANSION:
 
@@ -82,7 +82,7 @@ ci-checks: $(FLOW_DIR)/scan_stitch.odb
 	    grep -E '^(ci check|FAIL|PASS)' $(LOGS)/ci_checks_$$mode.log; \
 	done; exit $$status
 
-eqcheck: $(FLOW_DIR)/scan_stitch.v $(SYNTH_NETLIST)
+equivalence: $(FLOW_DIR)/scan_stitch.v $(SYNTH_NETLIST)
 	$(EQUIVALENCE) $(FLOW_DIR)/scan_stitch.v
 
 early: $(FLOW_DIR)/detail_place.def
@@ -127,7 +127,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole
 
 # Continuous integration: every step runs, and the count of failures decides
-CI_STEPS ?= cases-check unit bench mutants coverage ci-flow eqcheck early check-floorplan scan-shift four-state check-iteration
+CI_STEPS ?= cases-check unit bench mutants coverage ci-flow equivalence early check-floorplan scan-shift four-state check-iteration
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
@@ -136,3 +136,6 @@ FORCE:
 
 # Clock tree to GDS and the hand-off views; included last, after .SECONDEXPANSION
 include flow/backend.mk
+
+# Functional ECO on the routed base database
+include eco/eco.mk

@@ -20,7 +20,7 @@ as below. The bad inputs were made in the build folder and are not kept.
      - a macro moved 3 nm, one cell's VDD cut, an SDC naming missing ports,
        the ``dm_ready`` budget deleted
      - all four checks FAIL, exit 1
-   * - ``make eqcheck``
+   * - ``make equivalence``
      - a nand2 swapped for an and2
      - NOT EQUIVALENT, exit 1
    * - ``make scan-shift``
