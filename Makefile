@@ -118,7 +118,7 @@ unit:
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then
 # the project's own checks of what the command does not measure
-SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iteration check-topmetal2
+SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iteration check-topmetal2 eco-proof eco-signoff
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
