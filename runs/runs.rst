@@ -53,3 +53,12 @@ have ideal clocks and estimated wires.
      - 0
      - 61,836 placed cells, 54.09%
      - ``03_signoff.rst``
+   * - 04
+     - ECO revision GDS, whole sign-off PASS
+     - +0.776
+     - 0
+     - +0.091 (shift, fast)
+     - 0
+     - 0
+     - 168 cells added, 0 moved
+     - ``04_eco.rst``
