@@ -53,8 +53,9 @@ flops.
 What this run leaves unchecked
 ------------------------------
 
-The kit's extra DRC rules and its density rules were not run (``[decks]
-extra_rules = false``; no metal fill is drawn). The IR drop is computed with
+The whole run left out the kit's extra DRC rules (``[decks] extra_rules =
+false``); a separate ``--only drc`` run with them passed on the same GDS in
+66 minutes. The density rules were not run, because no metal fill is drawn. The IR drop is computed with
 ideal supplies at all 43 TopMetal1 pin shapes of each rail, so the chip's
 own grid drop comes on top of the block's 0.10%. The rtl check rests 979 of
 24,179 compare points on 20,000 random cycles instead of a proof. The kit's
