@@ -82,3 +82,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_iter_cycles_4k"
 max = 32000
+
+# Outline, fixed at RTL freeze: the frozen netlist at 52% starting
+# utilization gives a 2:1 die of 4,371.8 x 2,196.2 um (9,601,350 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 9610000
