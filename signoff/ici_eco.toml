@@ -16,6 +16,23 @@ layers = ["TopMetal1", "TopVia1"]
 except = ["u_control.threshold_q*", "u_buffers.work_even_below*", "u_buffers.work_odd_below*"]
 reason = "the ten flops of the ECO are new sinks of existing clock leaves: THRESHOLD on the control leaves, the two CSI compare flops on the buffer manager's leaves"
 
+# ECO targets. The requirements allow at most 300 cells added or moved, so
+# the sum of the frozen check's two counts is bounded. Removed and resized
+# cells are recorded, because a sweep or a swap of base cells also changes
+# the frozen design and must show up in the run record.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 300
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
