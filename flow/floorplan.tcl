@@ -1,4 +1,4 @@
-# Floorplan: 2:1 core sized from the first synthesis
+# Floorplan: the 2:1 outline fixed at RTL freeze
 source flow/settings.tcl
 
 read_lef $tech_lef
@@ -11,7 +11,7 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $top
 read_sdc $sdc_file
 
-# Core area from cell and macro area
+# Cell and macro area in the fixed core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -25,16 +25,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set margin_x [expr {($die_width - $core_width) / 2}]
+set margin_y [expr {($die_height - $core_height) / 2}]
 set site_master [[lindex [[ord::get_db] getLibs] 0] findSite $site]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
-set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set margin_x [expr {round($core_margin / $site_width) * $site_width}]
-set margin_y [expr {round($core_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -30,7 +30,13 @@ set rc_file $platform/setRC.tcl
 set site CoreSite
 set utilization 0.52
 set aspect_ratio 2.0
-set core_margin 10.0
+
+# The outline was fixed at RTL freeze from the frozen netlist at 52%, and the
+# chip holds this footprint, so later netlists keep it.
+set die_width 4371.84
+set die_height 2196.18
+set core_width 4351.68
+set core_height 2173.50
 set macro_halo 10.0
 set macro_gap 20.0
 set channel_width 120.0
