@@ -181,6 +181,17 @@ Y.
 pass (2,048 cycles in 4K, 1,024 in 2K), while no buffer is free and while the
 demapper holds the output back long enough to fill the buffers.
 
+``eq_ready`` comes from a flop and never depends on ``eq_valid`` in the same
+cycle. The canceller decides it as if a word were taken in every cycle with
+``eq_ready`` high. Ready therefore falls one cycle earlier than a full buffer
+alone would need, and in the cycle after each cycle in which the last carrier
+of a symbol could have been taken (``eq_ready`` high) while the next symbol
+cannot start. If the last carrier did not come in that cycle, ready rises
+again one cycle later. When ``enable`` is cleared in the cycle in which the
+first carrier of a symbol is taken, that symbol is still taken whole, with
+ready low for one cycle at its second carrier. The equalizer can pause after
+any word of a burst, and no word is lost or taken twice.
+
 Registers
 ---------
 

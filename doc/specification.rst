@@ -393,12 +393,48 @@ as its functional clock pins.
 Equalizer input
 ~~~~~~~~~~~~~~~
 
-``eq_data`` is captured in flops behind an enable mux at the west edge, and
-``eq_ready`` is a flop. A two-entry skid buffer lets ready be registered. The
-unit counts carriers at the port. When the input is to close, ``eq_ready``
-falls in the cycle after the last carrier of the current symbol has been
-accepted, so the skid buffer never holds a carrier of a symbol that will not
+``eq_valid`` and ``eq_data`` go straight into port flops at the west edge,
+and ``eq_ready`` is a flop that is computed from registered state only.
+Nothing of ours sits between the equalizer's 7.1 ns and a flop, and the
+equalizer sees ready straight from a flop. The data flops need not even the
+enable mux that the requirements allow, because the word in them is used only
+in the cycle after a transfer.
+
+Because ``eq_valid`` is only seen a cycle later, the unit knows of a
+transfer in cycle t only in cycle t+1, when the word is in the port flops
+and is pushed into the skid buffer. Ready for cycle t+1 is therefore decided
+as if a word came in every cycle in which ready is high. The skid buffer
+must hold the word in the port flops, one that may be accepted in cycle t and
+one that may be accepted in cycle t+1, so it has three entries. Ready for the
+next cycle is high when the buffer holds, after the current cycle's push and
+pop, at most two words with ready low in the current cycle, or at most one
+word with ready high. At
+one word taken a cycle this keeps the input at full rate, with one word in
+the buffer.
+
+The unit counts the known transfers. In a cycle with ready high in which
+the next carrier is the last of its symbol, the unit cannot know whether the
+carrier comes, so ready for the next cycle follows ``allow_after``, the
+sequencer's answer to whether the next symbol may start. When the next symbol
+may not start, ready is low for one cycle. If the last carrier came, the
+port stays closed at the boundary until ``allow_now`` rises. If it did not
+come, ready rises again in the following cycle, and so on until it comes.
+At a boundary ready follows ``allow_now``, and within a symbol the port is
+open. When ``enable`` falls in a boundary cycle in which ready is high and the
+first carrier of a symbol comes, that symbol is taken whole, but ready is low
+for one cycle at its second carrier, because the unit learns of the first
+carrier only then. The skid buffer never holds a carrier of a symbol that will not
 be taken.
+
+For example, at 4K with the next buffer occupied, room in the skid buffer
+and carrier 3,408 still to come, ready is high only in every other cycle. It is high in cycle 10
+with ``eq_valid`` low, low in cycle 11, high in cycle 12, when the carrier is
+taken, and then low until the next buffer is free.
+
+The latency from a transfer to the head of the skid buffer is two cycles,
+one for the port flops and one for the skid buffer. The iteration figures do not
+include the input latency, because ITERATION counts from the first cycle of
+the derivative pass.
 
 Buffer manager
 ~~~~~~~~~~~~~~
