@@ -19,7 +19,7 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place ci-flow ci-checks equivalence early check-floorplan image FORCE
+.PHONY: synth floorplan place ci-flow ci-checks equivalence early check-eq-port check-floorplan image FORCE
 .PHONY: ci bench mutants coverage cases-check unit signoff signoff-run
 .SECONDEXPANSION:
 
@@ -87,6 +87,17 @@ equivalence: $(FLOW_DIR)/scan_stitch.v $(SYNTH_NETLIST)
 
 early: $(FLOW_DIR)/detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def
+
+# Requirement 4 on a netlist: equalizer inputs straight into flops, eq_ready from a flop
+EQ_PORT_NETLISTS ?= $(FLOW_DIR)/detail_place.v
+
+check-eq-port: $(EQ_PORT_NETLISTS)
+	@mkdir -p build/checks
+	@status=0; for netlist in $^; do \
+	    log=build/checks/eq_port_$$(echo $$netlist | tr / _).log; \
+	    python3 scripts/check_eq_port.py $$netlist > $$log 2>&1 || status=1; \
+	    echo "$$netlist: $$(tail -1 $$log)"; \
+	done; exit $$status
 
 check-floorplan: $(FLOW_DIR)/detail_place.def
 	$(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; status=$$?; \
