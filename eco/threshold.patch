@@ -431,8 +431,8 @@ diff -ruN a/rtl/ici_subtract.v b/rtl/ici_subtract.v
        end else begin
          stage5_word <= stage4_word;
 diff -ruN a/tb/ici_tb.sv b/tb/ici_tb.sv
---- a/tb/ici_tb.sv	2026-12-25 06:56:40.356306183 +0000
-+++ b/tb/ici_tb.sv	2026-12-25 07:08:11.100388960 +0000
+--- a/tb/ici_tb.sv	2026-12-25 08:57:36.802880632 +0000
++++ b/tb/ici_tb.sv	2026-12-25 08:57:55.327332573 +0000
 @@ -11,6 +11,7 @@
    localparam logic [11:0] ITERATION_ADDRESS   = 12'h010;
    localparam logic [11:0] SYMBOLS_ADDRESS     = 12'h014;
@@ -470,7 +470,26 @@ diff -ruN a/tb/ici_tb.sv b/tb/ici_tb.sv
        fail($sformatf("%s holds a case that the bench cannot run: mode %0d, constellation %0d, guard %0d, %0d symbols of %0d",
                       path, case_mode, case_constellation, case_guard, case_symbols, case_carriers));
        finish_bench();
-@@ -839,6 +842,7 @@
+@@ -306,8 +309,16 @@
+       fail($sformatf("%s/eq.hex does not hold exactly %0d words", name, words));
+     if (dm_words[words - 1][63:42] !== 22'h0 || dm_words[words][63:62] !== 2'b11)
+       fail($sformatf("%s/dm.hex does not hold exactly %0d words", name, words));
+-    note($sformatf("case %s: mode %0d, constellation %0d, guard %0d, %0d symbols of %0d carriers, %0d cancelled, gap after %0d",
+-                   name, case_mode, case_constellation, case_guard, case_symbols, case_carriers, case_cancelled, case_gap));
++    note($sformatf("case %s: mode %0d, constellation %0d, guard %0d, %0d symbols of %0d carriers, %0d cancelled, gap after %0d, threshold %0d",
++                   name, case_mode, case_constellation, case_guard, case_symbols, case_carriers, case_cancelled, case_gap,
++                   case_threshold));
++  endtask
++
++  task automatic expect_case_mode(input int mode);
++    if (case_mode != mode) begin
++      fail($sformatf("%s is a case of mode %0d, and this run needs mode %0d", case_name, case_mode, mode));
++      finish_bench();
++    end
+   endtask
+ 
+   // APB master. One access at a time, as APB allows.
+@@ -839,6 +850,7 @@
      apb_expect(ITERATION_ADDRESS, 32'h0, '1, what);
      apb_expect(SYMBOLS_ADDRESS, 32'h0, '1, what);
      apb_expect(BIST_RESULT_ADDRESS, 32'h0, '1, what);
@@ -478,7 +497,7 @@ diff -ruN a/tb/ici_tb.sv b/tb/ici_tb.sv
    endtask
  
    task automatic configure(input int mode, input int constellation, input int guard);
-@@ -897,6 +901,8 @@
+@@ -897,6 +909,8 @@
    // Checks that a pass of the case gives every word, with the canceller
    // started before the first symbol and stopped after the last.
    task automatic run_case(input string what);
@@ -487,7 +506,85 @@ diff -ruN a/tb/ici_tb.sv b/tb/ici_tb.sv
      configure(case_mode, case_constellation, case_guard);
      start_canceller(what);
      begin_pass();
-@@ -1073,7 +1079,7 @@
+@@ -918,7 +932,7 @@
+       fail($sformatf("ITERATION is %0d after %s, expected 1 to %0d", iteration, what, limit));
+   endtask
+ 
+-  // Workload: 4K symbols paced as the equalizer sends them
++  // Workload: 4K symbols paced as the equalizer sends them, from workload_4k or +case
+   longint figure_cycles = 0;
+ 
+   task automatic check_iterations();
+@@ -957,12 +971,18 @@
+   endtask
+ 
+   task automatic test_workload();
+-    load_case("workload_4k");
++    string name;
++    if (!$value$plusargs("case=%s", name))
++      name = "workload_4k";
++    load_case(name);
++    expect_case_mode(MODE_4K);
+     watchdog_cycles = longint'(case_symbols + 4) * SYMBOL_CYCLES_4K;
+     power_on_reset();
+     check_reset_registers("after power-on reset");
+     load_twiddles();
+     expect_twiddle_valid(1'b1, "after the table load");
++    apb_write(THRESHOLD_ADDRESS, 32'(case_threshold), "threshold while stopped");
++    apb_expect(THRESHOLD_ADDRESS, 32'(case_threshold), '1, "threshold while stopped");
+     configure(case_mode, case_constellation, case_guard);
+     start_canceller("workload start");
+     begin_pass();
+@@ -981,7 +1001,7 @@
+                      first_dm_cycle[0] - last_eq_cycle[0], FIRST_ALLOWANCE));
+     stop_canceller(2 * SYMBOL_CYCLES_4K, "workload stop");
+     wait_output(pass_words, 100_000);
+-    end_pass("workload_4k paced");
++    end_pass({name, " paced"});
+     check_symbols("after the workload");
+     $display("FIGURE iter_cycles_4k %0d", figure_cycles);
+     if (figure_cycles == 0)
+@@ -990,21 +1010,30 @@
+       fail($sformatf("iteration figure %0d is above %0d cycles", figure_cycles, ITERATION_LIMIT_4K));
+   endtask
+ 
+-  // 2K QPSK, 4K 16-QAM with pilots and 2K 64-QAM on the slicer thresholds, back to back
++  // 2K QPSK, 4K 16-QAM with pilots and 2K 64-QAM on the slicer thresholds, back to back.
++  // +case_2k and +case_4k name other cases in place of the first two.
+   task automatic test_modes();
++    string name_2k;
++    string name_4k;
++    if (!$value$plusargs("case_2k=%s", name_2k))
++      name_2k = "qpsk_2k";
++    if (!$value$plusargs("case_4k=%s", name_4k))
++      name_4k = "qam16_4k";
+     watchdog_cycles = 2_500_000;
+     power_on_reset();
+     check_reset_registers("after power-on reset");
+     load_twiddles();
+     expect_twiddle_valid(1'b1, "after the table load");
+-    load_case("qpsk_2k");
+-    run_case("qpsk_2k back to back");
+-    check_iteration_limit("qpsk_2k");
+-    check_symbols("after qpsk_2k");
+-    load_case("qam16_4k");
+-    run_case("qam16_4k back to back");
+-    check_iteration_limit("qam16_4k");
+-    check_symbols("after qam16_4k");
++    load_case(name_2k);
++    expect_case_mode(MODE_2K);
++    run_case({name_2k, " back to back"});
++    check_iteration_limit(name_2k);
++    check_symbols({"after ", name_2k});
++    load_case(name_4k);
++    expect_case_mode(MODE_4K);
++    run_case({name_4k, " back to back"});
++    check_iteration_limit(name_4k);
++    check_symbols({"after ", name_4k});
+     load_case("slicer_2k");
+     run_case("slicer_2k back to back");
+     check_symbols("after slicer_2k");
+@@ -1073,7 +1102,7 @@
    task automatic check_register_errors();
      apb_result_t result;
      logic [31:0] data;
@@ -496,7 +593,7 @@ diff -ruN a/tb/ici_tb.sv b/tb/ici_tb.sv
      apb_read_refused(12'h400, "unlisted offset");
      apb_read_refused(12'h7FC, "unlisted offset");
      apb_write_refused(12'h020, 32'hFFFF_FFFF, "unlisted offset");
-@@ -1127,6 +1133,8 @@
+@@ -1127,6 +1156,8 @@
      apb_write_refused(CONTROL_ADDRESS, control_value(mode, constellation, (guard + 1) % 4, 1'b1), "guard change while running");
      apb_write_refused(CONTROL_ADDRESS, control_value((mode + 1) % 3, constellation, guard, 1'b0), "stop with a mode change");
      apb_write_refused(TWIDDLE_ADDRESS + 12'h40, 32'h0, "table write while running");
@@ -505,7 +602,7 @@ diff -ruN a/tb/ici_tb.sv b/tb/ici_tb.sv
  
      // Either answer is taken to a write of the running value
      apb_transfer(1'b1, CONTROL_ADDRESS, control_setting | 32'h1, 4'hF, result);
-@@ -1883,6 +1891,61 @@
+@@ -1883,6 +1914,61 @@
        fail("bist_done fell without a new test");
    endtask
  
@@ -567,7 +664,7 @@ diff -ruN a/tb/ici_tb.sv b/tb/ici_tb.sv
    // Run selection
    initial begin
      int seed;
-@@ -1903,6 +1966,7 @@
+@@ -1903,6 +1989,7 @@
        "twiddle":  test_twiddle();
        "bist":     test_bist();
        "symbols":  test_symbols();

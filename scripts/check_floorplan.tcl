@@ -4,6 +4,7 @@ set def $build_dir/detail_place.def
 if {[info exists ::env(CHECK_DEF)]} {
     set def $::env(CHECK_DEF)
 }
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
@@ -27,23 +28,28 @@ proc verdict {name problems {figure ""}} {
 }
 proc um {value} { format %.2f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 
-# Utilization at the floorplan, from the synthesized cell area
-set figures [open $build_dir/reports/floorplan.txt]
-set cell_area [dict get [read $figures] cell_area_um2]
-close $figures
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set macro_area [expr {$macro_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+# Utilization at the floorplan, from the synthesized cell area. A routed database
+# adds tree, hold and filler cells to it, so the figure is left to the floorplan.
+if {$routed} {
+    puts "check utilization: not judged on the routed $def"
+} else {
+    set figures [open $build_dir/reports/floorplan.txt]
+    set cell_area [dict get [read $figures] cell_area_um2]
+    close $figures
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macro_area [expr {$macro_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+        }
     }
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set measured [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set problems {}
+    if {abs($measured - 100.0 * $utilization) > 0.5} {
+        lappend problems [format "utilization %.2f%%, target %.0f%%" $measured [expr {100.0 * $utilization}]]
+    }
+    verdict utilization $problems [format "%.2f%%" $measured]
 }
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set measured [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set problems {}
-if {abs($measured - 100.0 * $utilization) > 0.5} {
-    lappend problems [format "utilization %.2f%%, target %.0f%%" $measured [expr {100.0 * $utilization}]]
-}
-verdict utilization $problems [format "%.2f%%" $measured]
 
 # Outline
 set ratio [expr {double([$core dx]) / [$core dy]}]
@@ -242,7 +248,7 @@ proc sinks_through_buffers {net {inverted 0} {depth 0}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
             set output [[$inst findITerm X] getNet]
             if {$output ne "NULL"} { lappend found {*}[sinks_through_buffers $output $inverted [expr {$depth + 1}]] }
         } elseif {[string match sg13g2_inv_* $master]} {
@@ -254,13 +260,18 @@ proc sinks_through_buffers {net {inverted 0} {depth 0}} {
     }
     return $found
 }
-proc drives_port {net bterm} {
-    if {$net eq [$bterm getNet]} { return 1 }
+proc drives_port {net bterm {inverted 0}} {
+    if {!$inverted && $net eq [$bterm getNet]} { return 1 }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {![$iterm isInputSignal]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
             set output [[$inst findITerm X] getNet]
-            if {$output ne "NULL" && [drives_port $output $bterm]} { return 1 }
+            if {$output ne "NULL" && [drives_port $output $bterm $inverted]} { return 1 }
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [drives_port $output $bterm [expr {!$inverted}]]} { return 1 }
         }
     }
     return 0
@@ -268,6 +279,17 @@ proc drives_port {net bterm} {
 set problems {}
 set scan_masters [dict values $scan_map]
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Repair after the clock tree may resize the scan-out gates
+set scan_out_gates [list $scan_out_gate]
+if {$routed} {
+    set family [regsub {_[0-9]+$} $scan_out_gate {_*}]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[string match $family [$master getName]]} { lappend scan_out_gates [$master getName] }
+        }
+    }
+}
 set in_chain 0
 set domains {}
 for {set index 0} {$index < $scan_chains_clk + $scan_chains_pclk} {incr index} {
@@ -280,7 +302,7 @@ for {set index 0} {$index < $scan_chains_clk + $scan_chains_pclk} {incr index} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD" && [[$inst getMaster] getName] in $scan_masters} { set next $inst }
-            if {$pin eq "A" && [[$inst getMaster] getName] eq $scan_out_gate} { set gate_output [[$inst findITerm X] getNet] }
+            if {$pin eq "A" && [[$inst getMaster] getName] in $scan_out_gates} { set gate_output [[$inst findITerm X] getNet] }
         }
         if {$next eq ""} break
         lappend chain $next

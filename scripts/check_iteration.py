@@ -29,6 +29,7 @@ RUNS = ("workload", "modes")
 
 FIGURE = re.compile(r"^FIGURE iter_cycles_(4k|2k) (\d+)$")
 CASE = re.compile(r"^(\w+): case (\w+): mode (\d+),")
+CASE_THRESHOLD = re.compile(r", threshold (\d+)$")
 AFTER_CASE = re.compile(r"^(\w+): ITERATION (\d+) cycles after (\w+)$")
 PER_SYMBOL = re.compile(r"^(\w+): symbol (\d+): (\d+) cycles from the last carrier of symbol \d+ "
                         r"to the first word out, ITERATION (\d+)$")
@@ -50,7 +51,8 @@ def run_with_timeout(command, log, timeout):
 
 
 def parse_log(path):
-    """Figures of one run: (the 4K figure or None, [(mode, cycles, what)], bench verdict)."""
+    """Figures of one run: (the 4K figure or None, [(mode, cycles, what, threshold)], bench verdict), with the
+    threshold of a figure's case where the bench prints it and None where it does not."""
     if not os.path.isfile(path):
         raise CheckError(f"no log {path}")
     with open(path, errors="replace") as log:
@@ -58,40 +60,56 @@ def parse_log(path):
     figure = None
     iterations = []
     case_modes = {}
+    case_thresholds = {}
     current_mode = None
+    current_threshold = None
     for number, line in enumerate(lines, 1):
         where = f"{path}:{number}"
         match = CASE.match(line)
         if match:
             current_mode = int(match.group(3))
             case_modes[match.group(2)] = current_mode
+            threshold = CASE_THRESHOLD.search(line)
+            current_threshold = int(threshold.group(1)) if threshold else None
+            case_thresholds[match.group(2)] = current_threshold
         if line.startswith("FIGURE"):
             match = FIGURE.match(line)
             if not match:
                 raise CheckError(f"{where}: unparsed figure line: {line}")
             if match.group(1) == "2k":
-                iterations.append((0, int(match.group(2)), f"2K figure ({where})"))
+                iterations.append((0, int(match.group(2)), f"2K figure ({where})", current_threshold))
                 continue
             if figure is not None:
                 raise CheckError(f"{where}: a second 4K figure")
-            figure = int(match.group(2))
+            figure = (int(match.group(2)), current_threshold)
         elif "ITERATION" in line and not line.startswith("ERROR"):
             match = AFTER_CASE.match(line)
             if match:
                 case = match.group(3)
                 if case not in case_modes:
                     raise CheckError(f"{where}: ITERATION after case {case}, whose mode was not printed")
-                iterations.append((case_modes[case], int(match.group(2)), f"{case} ({where})"))
+                iterations.append((case_modes[case], int(match.group(2)), f"{case} ({where})", case_thresholds[case]))
                 continue
             match = PER_SYMBOL.match(line)
             if match:
                 if current_mode is None:
                     raise CheckError(f"{where}: ITERATION before any case was printed")
-                iterations.append((current_mode, int(match.group(4)), f"symbol {match.group(2)} ({where})"))
+                iterations.append((current_mode, int(match.group(4)), f"symbol {match.group(2)} ({where})",
+                                   current_threshold))
                 continue
             raise CheckError(f"{where}: unparsed ITERATION line: {line}")
     passed = "BENCH PASS" in lines and "BENCH FAIL" not in lines
     return figure, iterations, passed
+
+
+def at_threshold(thresholds):
+    """The THRESHOLD values of some figures, or nothing for a bench that prints none."""
+    known = sorted({threshold for threshold in thresholds if threshold is not None})
+    return f" at THRESHOLD {' and '.join(map(str, known))}" if known else ""
+
+
+def case_threshold(threshold):
+    return "whose THRESHOLD the bench did not print" if threshold is None else f"at THRESHOLD {threshold}"
 
 
 def bench_runs(design_path):
@@ -132,9 +150,16 @@ def run_bench(arguments):
         for path in files:
             listing.write(os.path.abspath(path) + "\n")
     logs = []
+    extra = {run: [] for run in RUNS}
+    for entry in arguments.plusargs:
+        run, _, words = entry.partition("=")
+        if run not in RUNS or not words.strip():
+            raise CheckError(f"--plusargs {entry} does not name a run of {' '.join(RUNS)} and its plusargs")
+        extra[run] += words.split()
     for run in RUNS:
         log_path = os.path.join(arguments.build, f"bench_{run}.log")
-        command = shlex.split(arguments.simulator) + ["-f", file_list] + plusargs[run] + [f"+period_ns={period}"]
+        command = shlex.split(arguments.simulator) + ["-f", file_list] + plusargs[run] + extra[run]
+        command += [f"+period_ns={period}"]
         start = time.time()
         with open(log_path, "w") as log:
             status = run_with_timeout(command, log, arguments.timeout)
@@ -154,6 +179,10 @@ def main():
     parser.add_argument("--build", default="build/checks/iteration")
     parser.add_argument("--simulator", help="simulator command, given a file list with -f")
     parser.add_argument("--timeout", type=float, default=300.0)
+    parser.add_argument("--plusargs", action="append", default=[], metavar="RUN=PLUSARGS",
+                        help="more plusargs for the workload or the modes run")
+    parser.add_argument("--nonzero-threshold", action="store_true",
+                        help="every figure must come from a case whose THRESHOLD the bench prints as non-zero")
     arguments = parser.parse_args()
 
     problems = []
@@ -184,30 +213,39 @@ def main():
     if figure is None:
         problems.append("no FIGURE iter_cycles_4k line")
     else:
+        figure, threshold = figure
         verdict = "within" if figure <= LIMIT_4K else "above"
-        print(f"check iteration: FIGURE iter_cycles_4k {figure}, {verdict} {LIMIT_4K}")
+        print(f"check iteration: FIGURE iter_cycles_4k {figure}{at_threshold([threshold])}, {verdict} {LIMIT_4K}")
         if figure > LIMIT_4K:
             problems.append(f"iter_cycles_4k {figure} is above {LIMIT_4K}")
+        if arguments.nonzero_threshold and not threshold:
+            problems.append(f"the 4K figure comes from a case {case_threshold(threshold)}")
 
     # ITERATION register per mode
     for mode_name, limit in LIMITS.items():
-        values = [(cycles, what) for mode, cycles, what in iterations if MODE_NAMES.get(mode) == mode_name]
+        values = [(cycles, what, threshold) for mode, cycles, what, threshold in iterations
+                  if MODE_NAMES.get(mode) == mode_name]
         if not values:
             problems.append(f"no {mode_name} ITERATION value")
             continue
-        worst = max(cycles for cycles, _ in values)
+        worst = max(cycles for cycles, _, _ in values)
         verdict = "within" if worst <= limit else "above"
-        print(f"check iteration: {mode_name} ITERATION at most {worst} over {len(values)} readings, {verdict} {limit}")
-        for cycles, what in values:
+        thresholds = at_threshold(threshold for _, _, threshold in values)
+        print(f"check iteration: {mode_name} ITERATION at most {worst} over {len(values)} readings{thresholds}, "
+              f"{verdict} {limit}")
+        for cycles, what, threshold in values:
             if cycles == 0 or cycles > limit:
                 problems.append(f"{mode_name} ITERATION {cycles} after {what}, expected 1 to {limit}")
+            if arguments.nonzero_threshold and not threshold:
+                problems.append(f"{mode_name} ITERATION after {what} comes from a case {case_threshold(threshold)}")
 
     for problem in problems:
         print(f"check iteration: {problem}")
     if problems:
         print("FAIL: check iteration")
         return 1
-    print(f"PASS: check iteration, 4K figure {figure} of {LIMIT_4K}, 2K within {LIMIT_2K}")
+    thresholds = at_threshold([threshold for _, _, _, threshold in iterations] + [threshold])
+    print(f"PASS: check iteration{thresholds}, 4K figure {figure} of {LIMIT_4K}, 2K within {LIMIT_2K}")
     return 0
 
 

@@ -79,6 +79,7 @@ module four_state_tb;
   );
 
   int  errors = 0;
+  int  wrong_registers = 0;
   bit  checking = 1'b0;
 
   task automatic report(input string message);
@@ -114,8 +115,39 @@ module four_state_tb;
         report($sformatf("apb_prdata %h at the end of a read", apb_prdata));
     end
 
-  initial begin
+  task automatic read_register(input string name, input logic [11:0] address,
+                               output logic [31:0] data, output logic error);
     int waits;
+    #4.0;
+    apb_psel = 1'b1;
+    apb_paddr = address;
+    @(posedge pclk);
+    #4.0;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1)
+        break;
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        report($sformatf("the %s read was never answered", name));
+        break;
+      end
+    end
+    data = apb_prdata;
+    error = apb_pslverr;
+    $display("four state: %s read %h, PSLVERR %b, %0d wait states", name, apb_prdata, apb_pslverr, waits);
+    #4.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    logic        error;
+    logic [11:0] address;
+    logic [31:0] expected;
 
     // Both resets at their minimum length, inputs idle from the same time
     #5.0;
@@ -145,27 +177,21 @@ module four_state_tb;
     // Idle, then one read of STATUS through the register handshake
     repeat (IDLE_CYCLES)
       @(posedge pclk);
-    #4.0;
-    apb_psel = 1'b1;
-    apb_paddr = STATUS_ADDRESS;
-    @(posedge pclk);
-    #4.0;
-    apb_penable = 1'b1;
-    waits = 0;
-    forever begin
-      @(posedge pclk);
-      if (apb_pready === 1'b1)
-        break;
-      waits++;
-      if (waits > APB_TIMEOUT) begin
-        report("the STATUS read was never answered");
+    read_register("STATUS", STATUS_ADDRESS, data, error);
+
+    // Registers whose reset value the runner gives
+    for (int i = 0; $value$plusargs($sformatf("read_address%0d=%%h", i), address); i++) begin
+      if (!$value$plusargs($sformatf("read_value%0d=%%h", i), expected)) begin
+        report($sformatf("no +read_value%0d", i));
         break;
       end
+      @(posedge pclk);
+      read_register($sformatf("register %h", address), address, data, error);
+      if (error !== 1'b0 || data !== expected) begin
+        wrong_registers++;
+        report($sformatf("register %h reads %h with PSLVERR %b after reset, expected %h", address, data, error, expected));
+      end
     end
-    $display("four state: STATUS read %h, PSLVERR %b, %0d wait states", apb_prdata, apb_pslverr, waits);
-    #4.0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
     repeat (50)
       @(posedge pclk);
 
@@ -174,7 +200,9 @@ module four_state_tb;
     if (errors == 0)
       $display("FOUR STATE PASS");
     else begin
-      $display("four state: %0d unknown control outputs", errors);
+      $display("four state: %0d unknown control outputs", errors - wrong_registers);
+      if (wrong_registers > 0)
+        $display("four state: %0d registers with a wrong value after reset", wrong_registers);
       $display("FOUR STATE FAIL");
     end
     $finish;

@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--timeout", type=float, default=300.0)
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the design file FILE")
+    parser.add_argument("--register", action="append", default=[], metavar="ADDRESS=VALUE",
+                        help="read this register after reset and expect VALUE, both in hex")
     arguments = parser.parse_args()
 
     try:
@@ -62,6 +64,16 @@ def main():
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
         return fail(f"missing design files: {' '.join(missing)}")
+    plusargs = []
+    registers = ""
+    for index, register in enumerate(arguments.register):
+        address, _, value = register.partition("=")
+        try:
+            address, value = int(address, 16), int(value, 16)
+        except ValueError:
+            return fail(f"--register {register} is not ADDRESS=VALUE in hex")
+        plusargs += [f"+read_address{index}={address:03x}", f"+read_value{index}={value:08x}"]
+        registers += f", register {address:03X} reads {value:X}"
 
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
@@ -80,7 +92,7 @@ def main():
         listing.write(TESTBENCH + "\n")
 
     log_path = os.path.join(arguments.build, "four_state.log")
-    command = shlex.split(arguments.simulator) + ["-f", file_list]
+    command = shlex.split(arguments.simulator) + ["-f", file_list] + plusargs
     start = time.time()
     with open(log_path, "w") as log:
         status = run_with_timeout(command, log, arguments.timeout)
@@ -107,7 +119,7 @@ def main():
     if problems:
         print("FAIL: four state")
         return 1
-    print("PASS: four state, no control output unknown after reset")
+    print(f"PASS: four state, no control output unknown after reset{registers}")
     return 0
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan shift check on the stitched netlist, against the chain report of the scan stitch step."""
+"""Scan shift check on a stitched netlist, against the chain report of the scan stitch step or
+with the chains traced from the netlist alone."""
 
 import argparse
 import collections
@@ -25,6 +26,8 @@ REPORT_HASH = re.compile(r"^wrote (\S+) sha256=([0-9a-f]{64})")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()]*?)\s*\)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*$", re.S)
+PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*$", re.S)
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 
 
 class CheckError(Exception):
@@ -77,8 +80,14 @@ def read_netlist(path):
         text = netlist.read()
     instances = {}
     assigns = {}
+    ports = {}
     for statement in text.split(";"):
         statement = statement.strip()
+        match = PORT.match(statement)
+        if match:
+            direction, high, low, port = match.groups()
+            ports[port] = (direction, int(high) - int(low) + 1 if high is not None else 1)
+            continue
         if not statement or statement.startswith(("module", "input", "output", "wire", "endmodule")):
             continue
         match = ASSIGN.match(statement)
@@ -89,7 +98,15 @@ def read_netlist(path):
         if match:
             master, instance, body = match.groups()
             instances[name(instance)] = (master, {pin: name(net) for pin, net in PIN.findall(body)})
-    return instances, assigns, text
+    return instances, assigns, ports, text
+
+
+def chain_count(ports):
+    """Chains of a netlist without a report: one per bit of scan_in, matched by scan_out."""
+    widths = {port: ports.get(port, (None, 0)) for port in ("scan_in", "scan_out")}
+    if widths["scan_in"] != ("input", widths["scan_out"][1]) or widths["scan_out"][0] != "output":
+        raise CheckError(f"no scan_in and scan_out ports of one width: {widths}")
+    return widths["scan_in"][1]
 
 
 def trace_chains(instances, assigns, count):
@@ -104,7 +121,7 @@ def trace_chains(instances, assigns, count):
         found = []
         for instance, pin in sinks.get(net, []):
             master, pins = instances[instance]
-            if master.startswith("sg13g2_buf_") and pin == "A" and depth < 8:
+            if master.startswith(BUFFERS) and pin == "A" and depth < 8:
                 found += value_sinks(pins.get("X", ""), inverted, depth + 1)
             elif master.startswith("sg13g2_inv_") and pin == "A" and depth < 8:
                 found += value_sinks(pins.get("Y", ""), not inverted, depth + 1)
@@ -112,15 +129,20 @@ def trace_chains(instances, assigns, count):
                 found.append((instance, pin))
         return found
 
-    def port_of(net, depth=0):
-        if net in assigns:
+    def port_of(net, inverted=False, depth=0):
+        if not inverted and net in assigns:
             return assigns[net]
+        if not inverted and net.startswith("scan_out["):
+            return net
         for instance, pin in sinks.get(net, []):
             master, pins = instances[instance]
-            if master.startswith("sg13g2_buf_") and pin == "A" and depth < 8:
-                port = port_of(pins.get("X", ""), depth + 1)
-                if port:
-                    return port
+            port = None
+            if master.startswith(BUFFERS) and pin == "A" and depth < 8:
+                port = port_of(pins.get("X", ""), inverted, depth + 1)
+            elif master.startswith("sg13g2_inv_") and pin == "A" and depth < 8:
+                port = port_of(pins.get("Y", ""), not inverted, depth + 1)
+            if port:
+                return port
         return None
 
     problems = []
@@ -157,7 +179,9 @@ def trace_chains(instances, assigns, count):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--report", help="chain report of the scan stitch step; without one the chains are traced")
+    parser.add_argument("--compare", metavar="NETLIST",
+                        help="netlist of the revision before, whose chains must stay in order within these")
     parser.add_argument("--build", required=True)
     parser.add_argument("--simulator", required=True, help="simulator command, given a file list with -f")
     parser.add_argument("--timeout", type=float, default=600.0)
@@ -165,32 +189,63 @@ def main():
 
     problems = []
     try:
-        chains, report_hash = read_report(arguments.report)
-        instances, assigns, text = read_netlist(arguments.netlist)
+        chains, report_hash = read_report(arguments.report) if arguments.report else (None, None)
+        instances, assigns, ports, text = read_netlist(arguments.netlist)
+        count = len(chains) if chains else chain_count(ports)
+        if arguments.compare:
+            before = read_netlist(arguments.compare)
+            before_chains, before_problems = trace_chains(before[0], before[1], chain_count(before[2]))
+            if before_problems:
+                raise CheckError(f"cannot trace {arguments.compare}: {before_problems[0]}")
     except CheckError as error:
         print(f"scan shift: {error}")
         print("FAIL: scan shift")
         return 1
 
-    # Netlist against the report
+    # Chains of the netlist, against the report where there is one
     netlist_hash = hashlib.sha256(text.encode()).hexdigest()
     if report_hash and report_hash != netlist_hash:
         print(f"scan shift: note: the chain report was written with another netlist ({report_hash[:12]})")
-    traced, trace_problems = trace_chains(instances, assigns, len(chains))
+    traced, trace_problems = trace_chains(instances, assigns, count)
     problems += trace_problems
     scan_flops = sum(1 for master, pins in instances.values() if "SCD" in pins and "Q" in pins)
     in_chains = sum(len(chain) for chain in traced.values())
     if in_chains != scan_flops:
         problems.append(f"{in_chains} of {scan_flops} scan flops of the netlist are in chains")
-    for index, (length, first, last) in sorted(chains.items()):
-        chain = traced[index]
-        print(f"scan shift: chain {index}: report {length} flops, netlist {len(chain)}")
-        if len(chain) != length:
-            problems.append(f"chain {index}: netlist has {len(chain)} flops, the report {length}")
-        elif chain[0] != first or chain[-1] != last:
-            problems.append(f"chain {index}: netlist runs {chain[0]} to {chain[-1]}, the report {first} to {last}")
+    if chains:
+        for index, (length, first, last) in sorted(chains.items()):
+            chain = traced[index]
+            print(f"scan shift: chain {index}: report {length} flops, netlist {len(chain)}")
+            if len(chain) != length:
+                problems.append(f"chain {index}: netlist has {len(chain)} flops, the report {length}")
+            elif chain[0] != first or chain[-1] != last:
+                problems.append(f"chain {index}: netlist runs {chain[0]} to {chain[-1]}, the report {first} to {last}")
+    else:
+        chains = {index: (len(chain), chain[0] if chain else None, chain[-1] if chain else None)
+                  for index, chain in traced.items()}
+        for index, (length, first, last) in sorted(chains.items()):
+            print(f"scan shift: chain {index}: {length} flops traced, {first} to {last}")
 
-    # Simulation with the report's lengths
+    # Chains of the revision before, each in its order, with the added flops between
+    if arguments.compare:
+        known = {flop for chain in before_chains.values() for flop in chain}
+        if len(before_chains) != len(traced):
+            problems.append(f"{len(traced)} chains, {len(before_chains)} in {arguments.compare}")
+        for index, chain in sorted(traced.items()):
+            old_chain = before_chains.get(index, [])
+            added = [position for position, flop in enumerate(chain) if flop not in known]
+            print(f"scan shift: chain {index}: {len(chain)} flops, {len(old_chain)} in {arguments.compare}, "
+                  f"{len(added)} added")
+            for position in added:
+                following = chain[position + 1] if position + 1 < len(chain) else f"scan_out[{index}]"
+                print(f"scan shift: chain {index}: {chain[position]} added before {following}")
+            if [flop for flop in chain if flop in known] != old_chain:
+                problems.append(f"chain {index}: the flops of {arguments.compare} are not in their order there")
+        missing = len(known - set(instances))
+        if missing:
+            problems.append(f"{missing} flops of {arguments.compare} are not in {arguments.netlist}")
+
+    # Simulation with the chain lengths
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
         print("scan shift: PDK_ROOT is not set")
