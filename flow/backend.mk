@@ -2,7 +2,10 @@
 
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
 BACKEND_SETTINGS := flow/backend_settings.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
+handoff_views = $(addprefix $(1)/$(TOP),.lef .v .gds _pins.txt) $(foreach mode,$(HANDOFF_MODES),$(1)/$(TOP)_$(mode).sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(TOP)_$(corner).lib $(1)/$(TOP)_$(corner).spef)
 
 .PHONY: cts route final gds handoff slack
 
@@ -10,8 +13,7 @@ cts: $(FLOW_DIR)/repair_timing.odb
 route: $(FLOW_DIR)/detail_route.odb
 final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 gds: $(FLOW_DIR)/final.gds
-handoff: $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .gds _pins.txt _func.sdc _shift.sdc) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+handoff: $(call handoff_views,$(HANDOFF_DIR))
 
 # Stages on the database, each from the one before
 BACKEND_STAGES := cts repair_timing global_route detail_route fill eco_fix
@@ -60,32 +62,41 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/gds.hash
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ $(PICTURE) flow/layout_image.tcl > $(LOGS)/final_image.log 2>&1
 
-# Hand-off: one session a corner for the timing models, copies for the rest
-$(STAMPS)/handoff_%.hash: flow/handoff.tcl $(BACKEND_SETTINGS) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_%.spef FORCE
-	$(update_stamp)
+# Hand-off views of one revision, from its build folder (1) into its views folder (2), with its
+# stamps in (3). One layout session a corner writes the timing model, and the slow one also writes
+# the abstract and the constraints. The other views are copies.
+define handoff_rules
+$(3)/handoff_%.hash: flow/handoff.tcl $(BACKEND_SETTINGS) $(1)/final.odb $(1)/final_%.spef FORCE
+	@mkdir -p $$(@D)
+	$$(update_stamp)
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(STAMPS)/handoff_$(corner).hash)
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(3)/handoff_$(corner).hash)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMPS)/handoff_%.hash
-	HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
+$(2)/$(TOP)_%.lib: $(3)/handoff_%.hash
+	@mkdir -p $(1)/logs
+	FLOW_DIR=$(1) HANDOFF_DIR=$(2) HANDOFF_CORNER=$$* $$(LAYOUT) flow/handoff.tcl > $(1)/logs/handoff_$$*.log 2>&1 || \
+	    (tail -20 $(1)/logs/handoff_$$*.log; exit 1)
 
-$(addprefix $(HANDOFF_DIR)/$(TOP),.lef _func.sdc _shift.sdc): $(HANDOFF_DIR)/$(TOP)_slow.lib
+$(2)/$(TOP).lef $(foreach mode,$(HANDOFF_MODES),$(2)/$(TOP)_$(mode).sdc): $(2)/$(TOP)_slow.lib
 
-$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(TOP).v: $(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(TOP).gds: $(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/$(TOP)_pins.txt: $(FLOW_DIR)/final_pins.txt
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(TOP)_pins.txt: $(1)/final_pins.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final_%.spef
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(TOP)_%.spef: $(1)/final_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_rules,$(FLOW_DIR),$(HANDOFF_DIR),$(STAMPS)))
 
 # Setup, hold and electrical limits on the final layout, between full sign-off runs
 slack: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
