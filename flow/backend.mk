@@ -43,7 +43,7 @@ $(FLOW_DIR)/fill_fast.spef: $(FLOW_DIR)/fill_slow.spef
 # Final database, DEF, netlist, pin order and SPEF
 FINAL_VIEWS := $(addprefix $(FLOW_DIR)/final,.def .v _pins.txt _slow.spef _fast.spef)
 
-$(STAMPS)/finish.hash: flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_DIR)/eco_fix.odb FORCE
+$(STAMPS)/finish.hash: flow/finish.tcl flow/pin_order.tcl $(BACKEND_SETTINGS) $(FLOW_DIR)/eco_fix.odb FORCE
 	$(update_stamp)
 
 $(FLOW_DIR)/final.odb: $(STAMPS)/finish.hash
