@@ -38,11 +38,10 @@ PSLVERR, and a write whose ``apb_pstrb`` is not 4'b1111 is refused. Bits
 [31:8] are ignored on a write and read 0. ``rst_n`` clears the register and
 ``presetn`` alone leaves it unchanged.
 
-A write is accepted only while the canceller is stopped (STATUS.stopped set
-and CONTROL.enable clear), which is the rule for the twiddle tables. At any
-other time it completes with PSLVERR and the value is kept. We refuse it
-because the derivative pass and the write-back of one iteration must compare
-against the same value. Note that the base revision answered every access to
+A write is accepted only while the canceller is stopped, as for the other
+datapath control fields. The refusal is given in the table of requests that
+meet in ``interface.rst``. We refuse it because the derivative pass and the
+write-back of one iteration must compare against the same value. Note that the base revision answered every access to
 0x01C with PSLVERR.
 
 Logic

@@ -2,10 +2,95 @@ Integration notes
 =================
 
 Ottrelite-ICI is delivered as a hard block for the top level of the
-demodulator: GDS, LEF, Liberty for the slow and fast corners, the final
-netlist, SPEF, the SDC of each mode and the pin order. ``make handoff``
-builds them into ``build/flow/handoff/``. This page lists what the top level has to do for the
-block to work as specified.
+demodulator, in two revisions with the same outline, pins and supply pins.
+The base revision is the frozen design. The ECO revision adds the CSI
+threshold of ``eco.rst`` and is built on the routed base. Both are delivered
+because the ECO waits for the field trial, so the top level should be able
+to take either. This page lists what the top level has to do for the block
+to work as specified.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - base
+     - ECO
+   * - source
+     - RTL in ``rtl/``, layout by the scripts in ``flow/``
+     - ``eco/threshold.patch`` on a copy of the RTL, ``eco/eco_layout.tcl``
+       on the routed base
+   * - sign-off configuration
+     - ``signoff/ici.toml`` (SIGNOFF PASS in run 03)
+     - ``signoff/ici_eco.toml`` (SIGNOFF PASS in run 04)
+   * - offset 0x01C
+     - not a register, any access completes with PSLVERR
+     - THRESHOLD, RW, reset 0, [7:0] CSI threshold (unsigned)
+   * - ID at 0x000
+     - 0x49434901
+     - 0x49434901
+   * - ports, pins, pin order, outline, TopMetal1 grid
+     -
+     - as the base (frozen check of run 04)
+   * - cells
+     -
+     - 168 added (158 gates and 10 flops), none moved
+
+In the ECO revision a carrier whose CSI is below THRESHOLD is left
+uncancelled. A THRESHOLD of 0, the reset value, gives the output of the base
+revision. The cases in which a THRESHOLD write is refused are given in
+``interface.rst``, in the ECO row of the table of requests that meet.
+
+Software written for the ECO revision also runs on the base, where its
+THRESHOLD accesses end with PSLVERR and the output is that of THRESHOLD 0.
+The ID does not tell the two apart. Software that needs to know reads
+0x01C, which only the base answers with PSLVERR.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the same set of views for each revision, see the
+README for the folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the routed block with the cells and SRAMs of the kit merged in
+   * - abstract LEF
+     - outline, signal pins with their antenna figures, the TopMetal1
+       supply pins and obstructions over the layers in use
+   * - Liberty, slow
+     - timing model at 1.08 V and 125 C
+   * - Liberty, fast
+     - timing model at 1.32 V and -40 C, with the fast SRAM views of the
+       kit, which are at 1.32 V and -55 C
+   * - netlist
+     - Verilog of the routed block, without the filler cells
+   * - SPEF, slow and fast
+     - parasitics of the routed block
+   * - SDC, functional and shift
+     - the constraints of each mode as they were signed off
+   * - pin order
+     - side, port, layer and position of each pin, counterclockwise from
+       the south-west corner
+
+Each Liberty model is written in a separate layout session with one corner
+loaded, so that neither model takes delays from the other corner. The
+models are written without input drivers, since a driving cell would be
+counted into each arc. The top level times the inputs of the block with its
+actual driving cells. The SDC views still hold the drivers and loads of the
+port table below.
+
+The extraction rules of the kit hold one nominal model, so the slow and the
+fast SPEF carry the same wires, and the Liberty models were written with
+them. Sign-off extracts its own maximum and minimum wires for the slow and
+fast corners, about 11% from nominal, so the top level should apply its own
+corner scaling to these files.
 
 Starting the canceller
 ----------------------
@@ -16,7 +101,8 @@ between two symbols, and the first word that it accepts must be carrier 0 of
 a symbol. After every ``rst_n`` software must load the twiddle tables again
 (words 0 to 511 in order) before it sets CONTROL.enable, and it must do the
 same after every memory test. Mode, constellation and guard can only be
-changed while STATUS.stopped is 1.
+changed while STATUS.stopped is 1. In the ECO revision software writes
+THRESHOLD with them, before the start, because ``rst_n`` clears it.
 
 DVB-H time slicing stops the equalizer stream for long periods. IDLE_LIMIT
 must be set above one symbol at guard 1/4 of the mode in use (51,200 cycles
@@ -31,34 +117,274 @@ resets may be asserted at any time, alone or together, and must stay low for
 at least 160 ns. The block synchronizes them itself. A reset of one domain
 alone leaves the other running.
 
+APB
+---
+
+The APB4 target does not read ``apb_penable``, ``apb_pprot`` or the two low
+address bits ``apb_paddr[1:0]``. For a master this means the following:
+
+- A byte address reaches the register of its word, so 0x005 to 0x007 alias
+  to CONTROL at 0x004. A write still needs all four strobes, so a byte or
+  halfword store from a processor is refused with PSLVERR and changes
+  nothing.
+- An access is served whatever ``apb_pprot`` says. Any protection of the
+  registers must be in the chip interconnect.
+- A transfer is taken up in the first ``pclk`` cycle in which ``apb_psel``
+  is high while the target is idle, and it ends with ``apb_pready`` high for
+  one cycle. That cycle comes at the earliest in the cycle after the setup
+  phase, which is the first access cycle of a master that follows APB4, so
+  such a master sees the protocol unchanged.
+
+A master that drives ``apb_penable`` wrongly is not refused, and its
+transfers still take place. For example, a master that stretches the setup
+phase can see ``apb_pready`` before it raises ``apb_penable``, and if
+``apb_psel`` is still high in the cycle after ``apb_pready`` the target takes
+it as the next transfer and repeats the access. A repeated TWIDDLE write of
+any word but 0 breaks the in-order load, and STATUS.twiddle_valid then stays
+clear until the tables are loaded again from word 0. A transfer that has
+been taken up is completed even if ``apb_psel`` falls, so the master must
+hold ``apb_psel`` and the address, data and strobes until ``apb_pready``, as
+APB4 requires.
+
 Ports and timing
 ----------------
 
-The budgets in the SDC are those the neighbours were given: the equalizer
-stream has 7.1 ns of input and output delay, the demapper stream 4.4 ns of
-input delay and 4.9 ns of output delay, APB 8 ns on ``pclk`` and the BIST
-ports 5.5 ns on ``clk``. Inputs are taken as driven by ``sg13g2_buf_4``
-(clocks by ``sg13g2_buf_8``) and outputs as loaded with 10 fF. The
-equalizer ports are on the west edge, the demapper ports on the east edge,
-and APB, clocks, resets, BIST and scan on the south edge. The pin order is
-written by the flow to ``build/flow/handoff/ici_pins.txt`` and is frozen
-with the ECO.
+The views assume the budgets that the neighbours were given, with the driver
+of each input and the load of each output below. All minimum delays are 0,
+and both revisions have the same budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+     - modes
+     - driver
+     - load
+   * - ``clk``, ``pclk``
+     -
+     -
+     -
+     - functional, shift
+     - ``sg13g2_buf_8``
+     -
+   * - ``eq_valid``, ``eq_data``, ``eq_ready``
+     - ``clk``
+     - 7.1
+     - 7.1
+     - functional, shift
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``dm_ready``, ``dm_valid``, ``dm_data``
+     - ``clk``
+     - 4.4
+     - 4.9
+     - functional, shift
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 8.0
+     - 8.0
+     - functional, shift
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``bist_start``, ``bist_done``, ``bist_fail``
+     - ``clk``
+     - 5.5
+     - 5.5
+     - functional, shift
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` for chains 0 to 6, ``pclk`` for chain 7
+     - 16.0
+     - 16.0
+     - shift only
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``scan_en``, ``scan_mode``
+     - ``clk`` and ``pclk``
+     - 16.0
+     -
+     - shift only
+     - ``sg13g2_buf_4``
+     -
+   * - ``rst_n``, ``presetn``
+     - ``clk``, ``pclk``
+     - 0, release within one ``clk`` period
+     -
+     - functional, shift
+     - ``sg13g2_buf_4``
+     -
+
+Each delay counts from the clock as it reaches the registers of the block, at
+the mean arrival of the routed tree, and not from the clock pin. The latency
+of that tree was 2.09 ns at the slow corner in run 03.
+
+The equalizer ports are on the west edge and the demapper ports on the east
+edge, both on Metal3 and Metal5. APB, clocks, resets, BIST and scan are on the
+south edge, on Metal2 and Metal4. The pin order was frozen with the ECO, so
+both revisions have the same pin order.
 
 Power
 -----
 
-The supply pins are the TopMetal1 straps, VDD and VSS, running north to
-south over the whole block, 43 of each. TopMetal2 is left free for the
-chip's grid. On the 4K workload the block draws 23.4 mW, and its own static
-drop is 0.10% (1.19 mV) with ideal supplies at every TopMetal1 pin, so the
-chip's grid may take almost all of the 3% budget.
+The supply pins are the TopMetal1 straps VDD and VSS, running north to south
+over the whole block, 43 of each. They are 4 um wide at a pitch of 100 um,
+with 10 um between the VDD and the VSS strap of a pair. TopMetal2 is left
+free for the chip grid, which joins the straps through TopVia2 where it
+crosses them.
+
+On the 4K workload the block draws 23.4 mW (run 03), and the ECO revision
+23.5 mW (run 04). The static drop inside the block in run 03 is 0.10%
+(1.19 mV) on VSS and 0.07% (0.86 mV) on VDD, with ideal supplies at all 43
+TopMetal1 pins of each rail. The 3% budget covers that drop and the drop of
+the chip grid to the pins together, so the chip may use the rest of it.
+This figure holds only if each strap is fed, so the chip grid on TopMetal2
+should reach all of them.
+
+Layout
+------
+
+Nothing of the block is drawn on TopMetal2, so the chip may route and strap
+over the whole block on that layer. Rule TM2.bR of the kit applies to those
+lines. Two TopMetal2 lines must be at least 5 um apart where one of them is
+wider than 5 um and they run side by side for more than 50 um, and this
+holds for power straps and rings too. The block adds no TopMetal2 shape, so
+the rule is only between lines of the chip. Our check
+``scripts/check_topmetal2.py`` judges the rule on a GDS, and with
+``--allow-shapes`` it can be run on the chip GDS.
+
+No metal fill is drawn in the block, and the density rules of the kit were
+not run on it. The rows are filled with plain filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) and no decap cells. The metal fill
+of the chip must cover the block, and the density check on the chip GDS is
+the first to include it.
+
+The macro LEFs state no antenna values, so the flow places an
+``sg13g2_antennanp`` diode beside each SRAM input and each gate that an
+SRAM output drives. Antennas are then repaired after global and after
+detailed routing, with a 10% margin on the antenna ratios. The ECO is
+checked again after its incremental route and repaired where needed. The
+results of the sign-off antenna check are in the table below. The abstract LEF gives each signal
+pin its antenna figures (gate area and partial metal areas), so the router
+of the top level can account for the part of each net inside the block. A
+net that crosses the edge of the block is checked whole only on the chip
+GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - ECO
+   * - DRC, main rules of the kit, SRAMs as black boxes
+     - pass
+     - pass
+   * - DRC, extra rules of the kit
+     - pass, in a separate run
+     - not run
+   * - density
+     - not run
+     - not run
+   * - LVS
+     - pass
+     - pass
+   * - antennas
+     - 0 violations
+     - 0 violations
+   * - nothing on TopMetal2 (``make check-topmetal2`` on the GDS)
+     - pass
+     - TBD_FIGURE
+   * - static IR drop, worst rail
+     - 0.10% (1.19 mV)
+     - TBD_FIGURE
+
+The results are those of runs 03 and 04. The two TBD_FIGURE entries will be
+filled from the coming ECO run.
 
 Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
-``clk`` and chain 7 on ``pclk``. Shift runs both clocks at 25 MHz with
-``scan_en`` and ``scan_mode`` high. ``scan_mode`` high takes the internal
-resets straight from the reset ports. Each ``scan_out`` is gated by
-``scan_en``, so it stays low in functional mode, and the functional SDC
-takes ``scan_in`` as held low outside test, which the chip must ensure.
+``clk`` and chain 7 on ``pclk``, so no chain crosses a domain. The ten flops
+of the ECO were stitched into the existing chains, each just ahead of a flop
+of the same clock leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - base (flops)
+     - ECO (flops)
+   * - 0
+     - ``clk``
+     - 996
+     - ECO_CHAIN_LENGTH
+   * - 1
+     - ``clk``
+     - 996
+     - ECO_CHAIN_LENGTH
+   * - 2
+     - ``clk``
+     - 996
+     - ECO_CHAIN_LENGTH
+   * - 3
+     - ``clk``
+     - 996
+     - ECO_CHAIN_LENGTH
+   * - 4
+     - ``clk``
+     - 996
+     - ECO_CHAIN_LENGTH
+   * - 5
+     - ``clk``
+     - 996
+     - ECO_CHAIN_LENGTH
+   * - 6
+     - ``clk``
+     - 996
+     - ECO_CHAIN_LENGTH
+   * - 7
+     - ``pclk``
+     - 87
+     - ECO_CHAIN_LENGTH
+
+The base lengths are those of the latest stitch of the base flow, made after
+run 03 on the RTL with the new equalizer port flops, and will be refreshed
+from the rebuild. The ECO lengths will be filled from the scan shift check
+of the ECO run, which traces the chains in the ECO netlist.
+
+To shift, the tester sets ``scan_mode`` and ``scan_en`` high and runs ``clk``
+and ``pclk`` at 25 MHz (40 ns). Chains 0 to 6 shift on ``clk`` and chain 7 on
+``pclk``, with ``scan_in`` driven and ``scan_out`` sampled within the 16 ns
+budgets of the port table. The clocks need no phase relation, and our shift
+simulation runs ``pclk`` a quarter period behind ``clk``. A load takes as
+many cycles as the longest chain, and chain 7 can be padded or given fewer
+``pclk`` cycles.
+
+While it shifts, the tester must hold the following:
+
+- ``rst_n`` and ``presetn`` high, because with ``scan_mode`` high the resets
+  act straight from their ports, and a low reset would clear flops in the
+  middle of a load.
+- ``bist_start``, ``eq_valid``, ``dm_ready`` and ``apb_psel`` low, as the
+  shift simulation holds them. No flop takes its functional input while
+  ``scan_en`` is high, but these inputs act in the first cycle after it
+  falls.
+
+The SRAMs are clocked during the shift, because ``scan_en`` opens all clock
+gates, and their enables follow the shifted data, so their contents may be
+lost.
+After a test the chip lowers ``scan_en`` and ``scan_mode``, then asserts both
+resets for at least 160 ns, and software loads the twiddle tables again.
+Only the shift is constrained. Capture cycles (``scan_en`` low with
+``scan_mode`` high) have no constraint set and were not timed.
+
+Outside test the chip holds ``scan_en``, ``scan_mode`` and all of ``scan_in``
+low, which the functional SDC assumes. Each ``scan_out`` is gated by
+``scan_en``, so it stays low in functional mode.

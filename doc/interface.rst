@@ -316,6 +316,9 @@ Requests that meet
        is sent as it came; STATUS.stopped rises when the last word has left
    * - TWIDDLE write while not stopped or during a memory test
      - PSLVERR, no write
+   * - THRESHOLD write (ECO revision) unless STATUS.stopped is 1 and
+       CONTROL.enable is 0
+     - PSLVERR, THRESHOLD keeps its value
    * - start while a memory test runs or the tables are not valid
      - PSLVERR, stays stopped
    * - ``bist_start`` while not stopped or during a test
