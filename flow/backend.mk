@@ -101,3 +101,14 @@ $(eval $(call handoff_rules,$(FLOW_DIR),$(HANDOFF_DIR),$(STAMPS)))
 # Setup, hold and electrical limits on the final layout, between full sign-off runs
 slack: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(FLOW_DIR)/signoff_slack
+
+# Worst paths of the final layout, one session a corner, and the cells from synthesis to layout
+.PHONY: paths cell-accounting reports
+paths: $(REPORTS)/paths_slow.txt $(REPORTS)/paths_fast.txt
+reports: paths cell-accounting
+
+$(REPORTS)/paths_%.txt: flow/report_paths.tcl $(BACKEND_SETTINGS) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_%.spef
+	PATHS_CORNER=$* $(LAYOUT) flow/report_paths.tcl > $(LOGS)/report_paths_$*.log 2>&1 || (tail -20 $(LOGS)/report_paths_$*.log; exit 1)
+
+cell-accounting: $(FLOW_DIR)/final.def
+	python3 scripts/cell_accounting.py --flow-dir $(FLOW_DIR) --rst $(REPORTS)/cell_accounting.rst --csv $(REPORTS)/cell_accounting.csv
