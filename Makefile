@@ -19,7 +19,7 @@ export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place ci-flow ci-checks equivalence early check-eq-port check-floorplan image FORCE
+.PHONY: synth floorplan place ci-flow ci-checks equivalence early check-eq-port check-eq-port-final check-grid-frozen check-floorplan image FORCE
 .PHONY: ci bench mutants coverage cases-check unit signoff signoff-run
 .SECONDEXPANSION:
 
@@ -99,6 +99,14 @@ check-eq-port: $(EQ_PORT_NETLISTS)
 	    echo "$$netlist: $$(tail -1 $$log)"; \
 	done; exit $$status
 
+# The ECO must leave every supply net's special wiring as the base has it
+check-grid-frozen: $(FLOW_DIR)/final.def $$(ECO_DIR)/final.def
+	python3 scripts/check_grid_frozen.py $^
+
+# Both final netlists, for make signoff
+check-eq-port-final:
+	$(MAKE) --no-print-directory check-eq-port EQ_PORT_NETLISTS="$(FLOW_DIR)/final.v $(ECO_DIR)/final.v"
+
 check-floorplan: $(FLOW_DIR)/detail_place.def
 	$(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(check|FAIL|PASS)' $(LOGS)/check_floorplan.log; exit $$status
@@ -125,11 +133,14 @@ unit:
 	sh tests/unit/derivative/run.sh
 	sh tests/unit/subtract/run.sh
 	sh tests/unit/output/run.sh
+	sh tests/unit/eq_in/run.sh
 	$(MAKE) -C tests/unit/control all
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then
 # the project's own checks of what the command does not measure
-SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iteration check-topmetal2 eco-proof eco-signoff
+SIGNOFF_STEPS ?= signoff-run check-floorplan check-eq-port-final scan-shift four-state check-iteration check-topmetal2 \
+    eco-proof eco-signoff check-grid-frozen eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration \
+    eco-check-topmetal2
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -138,7 +149,7 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole
 
 # Continuous integration: every step runs, and the count of failures decides
-CI_STEPS ?= cases-check unit bench mutants coverage ci-flow equivalence early check-floorplan scan-shift four-state check-iteration
+CI_STEPS ?= cases-check unit bench mutants coverage ci-flow equivalence early check-eq-port check-floorplan scan-shift four-state check-iteration
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
