@@ -140,13 +140,16 @@ unit:
 # the project's own checks of what the command does not measure
 SIGNOFF_STEPS ?= signoff-run check-floorplan check-eq-port-final scan-shift four-state check-iteration check-topmetal2 \
     eco-proof eco-signoff check-grid-frozen eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration \
-    eco-check-topmetal2
+    eco-check-topmetal2 check-handoff reports
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
+# make signoff records the figures of both whole runs in runs/signoff.csv
+SIGNOFF_RECORD ?= --record
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole $(SIGNOFF_RECORD)
 
 # Continuous integration: every step runs, and the count of failures decides
 CI_STEPS ?= cases-check unit bench mutants coverage ci-flow equivalence early check-eq-port check-floorplan scan-shift four-state check-iteration
