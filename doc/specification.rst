@@ -540,10 +540,22 @@ Clocks, resets and test
 ``clk`` clocks everything but the APB target and the pclk halves of the
 handshakes. The SRAM clock pins, ``A_CLK``, ``B_CLK`` and the BIST clock
 pins alike, are taken from an earlier point of the tree than the register
-leaves, about 1.0 ns ahead at the slow corner. This helps the 9.1 ns read and
+leaves, 1.3 ns ahead at the slow corner. This helps the 9.1 ns read and
 covers the SRAM input hold of up to 1.07 ns at the slow corner and 0.41 ns at
 the fast corner. Where the advance falls short, hold is fixed with delay
 cells at the launching flops, outside the pin band.
+
+Each macro has its own branch: a driver beside its clock gate, repeaters
+at most 800 um apart along the street and a buffer at its clock pins, so no
+branch's delay depends on another's wires. Once the branches are built, the
+tree is balanced on measured arrivals. The latest macro sets the target,
+each register group is delayed to lie one advance behind it, and earlier
+macros get a delay cell behind their driver. The clock tree stage fails when
+a macro lies more than 0.15 ns from the target. We take 1.3 ns and not the
+plan's 1.0 ns because with 5% OCV a slow-corner advance of 1.0 ns leaves only
+0.3 to 0.4 ns at the fast corner, which is below the 0.4 ns that the SRAM
+input hold needs there. At 1.0 ns, 339 SRAM inputs needed hold cells, and at
+1.3 ns two do, for 24 ps of setup slack.
 
 Each reset asserts asynchronously in its own domain and is released through a
 two-flop synchronizer. ``rst_n`` is also taken into the pclk domain, with

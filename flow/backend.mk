@@ -112,3 +112,9 @@ $(REPORTS)/paths_%.txt: flow/report_paths.tcl $(BACKEND_SETTINGS) $(FLOW_DIR)/fi
 
 cell-accounting: $(FLOW_DIR)/final.def
 	python3 scripts/cell_accounting.py --flow-dir $(FLOW_DIR) --rst $(REPORTS)/cell_accounting.rst --csv $(REPORTS)/cell_accounting.csv
+
+# Hold cells of the timing repair, and those in the macros' pin bands
+reports: $(REPORTS)/hold_cells.txt
+
+$(REPORTS)/hold_cells.txt: flow/report_hold_cells.tcl flow/settings.tcl $(FLOW_DIR)/repair_timing.odb
+	$(LAYOUT) flow/report_hold_cells.tcl > $(LOGS)/report_hold_cells.log 2>&1 || (tail -20 $(LOGS)/report_hold_cells.log; exit 1)

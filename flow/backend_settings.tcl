@@ -21,6 +21,15 @@ set control_spare 8
 set sram_gate_delay_cell sg13g2_dlygate4sd3_1
 set sram_gate_delay_stages 1
 set sram_clock_buffer sg13g2_buf_4
+set sram_clock_repeater sg13g2_buf_16
+set sram_clock_repeater_distance 800.0
+# The macros lead the registers by 1.3 ns at the slow corner, because 5% OCV leaves only about
+# 0.4 ns of that at the fast corner, where the SRAM inputs need it for hold. At 1.0 ns most SRAM
+# data inputs needed a hold cell.
+set sram_clock_advance 1.3
+set sram_clock_tolerance 0.05
+set sram_clock_window 0.15
+set sram_balance_cells {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set enable_fanout 8
 
 # Timing repair

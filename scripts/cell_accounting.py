@@ -26,6 +26,9 @@ PLACED = [
     ("sram_head", "SRAM clock branch heads (``sram_clock_head``)", "implementation"),
     ("sram_buffer", "SRAM clock buffers at the macros (``MACRO_clock_buffer``)", "implementation"),
     ("gate_delay", "delay cells behind the macro clock gates (``GATE_delayN``)", "implementation"),
+    ("sram_repeater", "SRAM clock branch drivers and repeaters (``MACRO_clock_repeaterN``)", "implementation"),
+    ("sram_delay", "SRAM clock branch balancing delays (``MACRO_delayN``)", "implementation"),
+    ("tree_delay", "register tree balancing delays at the root (``tree_delayN``)", "implementation"),
     ("hold", "hold cells (``hold``)", "implementation"),
     ("slew", "repair buffers for slew (``load_slew``)", "implementation"),
     ("capacitance", "repair buffers for capacitance (``max_cap``)", "implementation"),
@@ -228,9 +231,16 @@ def classify_added(name, master, lef_class, final, synth, macros, on_clock):
         return "sram_head"
     if name.endswith("_clock_buffer") and name[:-len("_clock_buffer")] in macros:
         return "sram_buffer"
+    repeater = re.match(r"(.+)_clock_repeater\d+$", name)
+    if repeater and repeater.group(1) in macros:
+        return "sram_repeater"
     delay = re.match(r"(.+)_delay\d+$", name)
     if delay and "gcp" in synth.get(delay.group(1), ""):
         return "gate_delay"
+    if delay and delay.group(1) in macros:
+        return "sram_delay"
+    if re.match(r"tree_delay\d+$", name):
+        return "tree_delay"
     if re.match(r"wire\d+$", name):
         return "clock_wire" if on_clock else "long_wire"
     if re.match(r"hold\d+$", name):
