@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row gives the failing case that was
 shown, how severe it was, the fix now in the specification, and the test or
 run that covers it. Rows R1 to B5 come from the first review of the plan,
-rows C1 to C5 from a second one.
+rows C1 to C5 from a second one. Rows D1 to D7 come from a review of the
+signed-off implementation (RTL, constraints, sign-off configurations, flow
+and run records).
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +188,68 @@ rows C1 to C5 from a second one.
      - The valid bit is in the clk domain and is cleared by ``rst_n``;
        software reloads the tables after every ``rst_n``.
      - bench run ``resets`` (twiddle_valid low after ``rst_n``)
+   * - D1
+     - ``eq_valid`` reached flops through the transfer AND, the occupancy
+       adder, the write pointer and the open and ready logic, against
+       requirement 4. On the netlists of run 03 it entered a ``nor2b``
+       gate, and synthesis had also built the ``eq_data`` enable mux from
+       ``a22oi`` gates and driven ``eq_ready`` through an inverter pair.
+     - high
+     - Port flops for ``eq_valid`` and ``eq_data`` with no logic ahead of
+       them, ``eq_ready`` decided from registered state as if every ready
+       cycle carried a word, and a three-entry skid buffer to keep full
+       rate. The RTL changed after freeze for this reason.
+     - ``make check-eq-port`` on the placed netlist in CI and on both final
+       netlists in ``make signoff``; unit bench ``tests/unit/eq_in``; bench
+       runs ``stalls`` and ``workload``
+   * - D2
+     - ``signoff/ici_eco.toml`` had a frozen table but no goals, so an ECO
+       of 400 added cells would still have passed.
+     - high
+     - A goal on ``cells_added + cells_moved`` of at most 300, and the
+       removed and resized counts recorded.
+     - whole sign-off of the ECO revision (goals); a copy with the bound at
+       100 fails at 168 cells
+   * - D3
+     - The frozen check of the ECO compared only TopMetal1 and TopVia1, so a
+       moved Metal5 strap or a cut Metal1 rail would have passed.
+     - medium
+     - Our own check that every special wire and via of VDD and VSS in the
+       ECO's final DEF equals the base's, layer by layer.
+     - ``make check-grid-frozen`` in ``make signoff``; fails on a copy with
+       one Metal5 strap moved 2 um
+   * - D4
+     - Scan shift, four-state, iteration, TopMetal2 and floorplan checks ran
+       on the base only, while the ECO adds ten flops to chains and leaves.
+     - medium
+     - Each check also runs on the ECO's final netlist, DEF and GDS, the
+       iteration at THRESHOLD 0 and at a non-zero threshold.
+     - ``eco-*`` targets in ``make signoff``
+   * - D5
+     - The extra DRC rules of the kit had run on the base GDS only.
+     - low
+     - A separate DRC run with the extra rules on both final GDS.
+     - run record of this pass
+   * - D6
+     - The run records gave no paths and no account of the cells between
+       synthesis and the placed design.
+     - medium
+     - A paths report a corner (five worst setup paths, worst hold path of
+       each mode) and a cell accounting script, whose table goes into the
+       run record and whose split into function and implementation goes
+       into the size table.
+     - ``flow/report_paths.tcl``, ``scripts/cell_accounting.py``; run record
+       of this pass
+   * - D7
+     - Twiddle 0 got 0.45 ns of SRAM clock advance against 0.88 to 1.27 ns
+       on the others, its input hold was met by hold cells, and 76 of 415
+       hold cells stood in pin bands.
+     - low
+     - All transform macros hung on one branch net from a gate near the
+       root, repeated for slew only, and the advance was measured against a
+       register latency taken before the branches existed. Each macro now
+       has its own driver and repeaters, and the tree is balanced on
+       measured arrivals to 1.3 ns, because 1.0 ns leaves the SRAM input
+       hold short at the fast corner. The clock tree stage fails beyond
+       0.15 ns of the target.
+     - ``build/flow/reports/sram_advance.txt``; run record of this pass

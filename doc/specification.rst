@@ -602,9 +602,12 @@ street, and no signal crosses a macro.
    * - east edge, turned, pins west
      - twiddle 0 above and twiddle 1 below the demapper pins
 
-The core area follows from the first synthesis. The cells take 751,436 um2
-and the twelve macros 4,165,911 um2, so 52% utilization needs a core of
-9.46 mm2, which at 2:1 is 4,350.7 x 2,173.5 um. The north row is 3,724 um
+The outline was fixed at RTL freeze from the frozen netlist. Its cells took
+751,436 um2 and the twelve macros 4,165,911 um2, so 52% utilization needed a
+core of 9.46 mm2, which at 2:1 is 4,351.7 x 2,173.5 um, in a die of
+4,371.8 x 2,196.2 um. The chip holds that footprint, so later netlists keep
+it. With the equalizer port flops the cells take 765,279 um2, and the
+utilization at the floorplan is 52.1%. The north row is 3,724 um
 long (three 784.5 um buffers and two 685.5 um work macros), which leaves
 about 430 um at the east end of the north row for the twiddle table's
 191 um and the demapper's output logic. The street is 920 um high between
@@ -665,8 +668,52 @@ the count below is what the function needs.
    * - registers, handshake, memory BIST
      - not synthesized alone (about 300 flops)
    * - whole block, synthesized
-     - 50,387, of which 12 macros and 6,927 registers
+     - 51,294 standard cells, of which 7,059 registers, and 12 macros
 
 The unit figures come from synthesis of each unit alone and are only a
-guide. The whole block's count is the planned size. Clock-tree and hold
-cells come on top.
+guide. The whole block's count is the planned size.
+
+The layout adds cells that the function does not ask for. The table below
+splits the placed cells of the base revision (``make reports``, which
+writes ``scripts/cell_accounting.py``'s table) into the two kinds. Function
+cells are the synthesized cells that stay, resized or not, and the scan
+flops that replace the synthesized flops one for one. Everything else is
+implementation, the spare gates for an ECO included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - kind
+   * - synthesized cells kept (688 of them resized), scan flops included
+     - 47,879
+     - function
+   * - spare gates and their tie cells
+     - 300
+     - implementation
+   * - port buffers and scan-out gates
+     - 219
+     - implementation
+   * - clock tree, SRAM branches and their balancing delays
+     - 1,694
+     - implementation
+   * - hold cells
+     - 318
+     - implementation
+   * - repair buffers (slew 4,349, capacitance 569, fanout 1,254) and
+       setup repair (1,961)
+     - 8,133
+     - implementation
+   * - tie cells, one for each load
+     - 1,589
+     - implementation
+   * - antenna diodes
+     - 2,407
+     - implementation
+   * - placed cells
+     - 62,539
+     -
+
+Synthesis gave 3,239 buffers, 168 inverters and 8 tie cells that the layout
+took out again, so 51,294 - 3,415 + 14,660 = 62,539.
