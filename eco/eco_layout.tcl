@@ -157,7 +157,8 @@ set edge [gate sg13g2_nor2b_1 [list A [q u_control.request_held] B_N [q u_contro
 set access [gate sg13g2_and3_1 [list A $edge B [q u_preset_in_clk.stage2] C $select] $control]
 # stopped_flag leaves reset set, so its flop holds the complement.
 set halted [gate sg13g2_nor2_1 [list A [q u_sequencer.stopped_flag] B [q u_control.enable_q]] $control]
-set write [q u_registers.write_q]
+# write_q already drives six inputs of the base, so the three new loads share one buffer.
+set write [gate sg13g2_buf_2 [list A [q u_registers.write_q]] $control]
 set write_threshold [gate sg13g2_and3_1 [list A $access B $write C $halted] $control]
 set read_threshold [gate sg13g2_nor2b_1 [list A $write B_N $access] $control]
 set refused [gate sg13g2_nor2b_1 [list A $halted B_N $write] $control]
@@ -299,9 +300,13 @@ foreach inst [$block getInsts] {
     if {![dict exists $placed [$inst getName]] && [[$inst getMaster] getName] eq $antenna_diode} { incr diodes }
 }
 
-# Over-loaded nets of the ECO
+# Over-loaded nets of the ECO stop the stage, since the kit's fanout limit is 8
+set overloaded {}
 foreach net $touched {
-    if {[loads $net] > 8} { puts "eco: [$net getName] drives [loads $net] inputs" }
+    if {[loads $net] > 8} { lappend overloaded "[$net getName] ([loads $net])" }
+}
+if {[llength $overloaded] > 0} {
+    error "eco: nets over the fanout limit: [join $overloaded {, }]"
 }
 
 set report [open $reports/eco_cells.txt w]
