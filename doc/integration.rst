@@ -88,9 +88,9 @@ port table below.
 
 The extraction rules of the kit hold one nominal model, so the slow and the
 fast SPEF carry the same wires, and the Liberty models were written with
-them. Sign-off extracts its own maximum and minimum wires for the slow and
-fast corners, about 11% from nominal, so the top level should apply its own
-corner scaling to these files.
+them. Sign-off takes the slow corner's wires as 1.12 times and the fast
+corner's as 0.88 times the nominal capacitance, and the top level should
+scale these files in the same way.
 
 Starting the canceller
 ----------------------
