@@ -20,7 +20,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: synth floorplan place ci-flow ci-checks equivalence early check-eq-port check-eq-port-final check-grid-frozen check-floorplan image FORCE
-.PHONY: ci bench mutants coverage cases-check unit signoff signoff-run
+.PHONY: ci bench mutants coverage cases-check unit signoff signoff-run path-excerpts
 .SECONDEXPANSION:
 
 synth: $(SYNTH_NETLIST)
@@ -140,10 +140,20 @@ unit:
 # the project's own checks of what the command does not measure
 SIGNOFF_STEPS ?= signoff-run check-floorplan check-eq-port-final scan-shift four-state check-iteration check-topmetal2 \
     eco-proof eco-signoff check-grid-frozen eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration \
-    eco-check-topmetal2 check-handoff reports
+    eco-check-topmetal2 check-handoff reports path-excerpts
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+# Worst paths of both whole runs: five setup paths of func at the slow corner, the worst hold path of each mode at the fast one
+path-excerpts:
+	@status=0; for run in $(SIGNOFF_OUT)/whole $(ECO_DIR)/signoff; do \
+	    timing=$$run/timing; out=$$run/paths.txt; : > $$out; \
+	    python3 scripts/path_excerpt.py $$timing/func/slow_1p08V_125C/setup.rpt --count 5 --title "setup, func, slow" >> $$out || status=1; \
+	    for mode in func shift; do \
+	        python3 scripts/path_excerpt.py $$timing/$$mode/fast_1p32V_m40C/hold.rpt --count 1 --title "hold, $$mode, fast" >> $$out || status=1; \
+	    done; echo "== $$out"; cat $$out; \
+	done; exit $$status
 
 # make signoff records the figures of both whole runs in runs/signoff.csv
 SIGNOFF_RECORD ?= --record
