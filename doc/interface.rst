@@ -336,6 +336,11 @@ Requests that meet
      - takes effect at once
    * - two APB accesses
      - APB allows one at a time; each completes before the next starts
+   * - ``apb_psel`` falls before ``apb_pready`` in an access that has been
+       taken up (``apb_psel`` high while the target is idle), with the
+       address, data and strobes held
+     - the access is completed, with ``apb_pready`` high for one cycle; a
+       write lands and a read returns its data
 
 Resets
 ------

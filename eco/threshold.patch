@@ -602,7 +602,7 @@ diff -ruN a/tb/ici_tb.sv b/tb/ici_tb.sv
  
      // Either answer is taken to a write of the running value
      apb_transfer(1'b1, CONTROL_ADDRESS, control_setting | 32'h1, 4'hF, result);
-@@ -1883,6 +1914,61 @@
+@@ -2023,6 +2054,61 @@
        fail("bist_done fell without a new test");
    endtask
  
@@ -664,7 +664,7 @@ diff -ruN a/tb/ici_tb.sv b/tb/ici_tb.sv
    // Run selection
    initial begin
      int seed;
-@@ -1903,6 +1989,7 @@
+@@ -2043,6 +2129,7 @@
        "twiddle":  test_twiddle();
        "bist":     test_bist();
        "symbols":  test_symbols();

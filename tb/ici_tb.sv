@@ -1580,6 +1580,142 @@ module ici_tb;
     reset_driver_settings();
   endtask
 
+  // Back-to-back accesses. apb_drive opens the setup phase of an access, and
+  // apb_await returns after the edge at which apb_pready is seen.
+  task automatic apb_drive(input bit write, input logic [11:0] address, input logic [31:0] wdata);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : random_word();
+    apb_pstrb = write ? 4'hF : 4'h0;
+    apb_pprot = 3'(random_word());
+  endtask
+
+  task automatic apb_await(output apb_result_t result);
+    result.waits = 0;
+    result.aborted = 1'b0;
+    result.timed_out = 1'b0;
+    result.start_ns = $realtime;
+    forever begin
+      ptick();
+      if (apb_edge_ready === 1'b1)
+        break;
+      result.waits++;
+      if (result.waits > APB_TIMEOUT) begin
+        result.timed_out = 1'b1;
+        break;
+      end
+    end
+    result.end_ns = apb_edge_ns;
+    result.data = apb_edge_data;
+    result.error = apb_edge_error === 1'b1;
+  endtask
+
+  task automatic apb_release();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'(random_word());
+    apb_paddr = 12'(random_word());
+    apb_pwdata = random_word();
+    apb_pstrb = 4'(random_word());
+    apb_busy = 1'b0;
+  endtask
+
+  // First access of a pair, left open at its apb_pready
+  task automatic apb_first_write(input logic [31:0] data, input string what);
+    apb_result_t result;
+    while (apb_busy)
+      ptick();
+    apb_busy = 1'b1;
+    ptick();
+    apb_drive(1'b1, IDLE_LIMIT_ADDRESS, data);
+    ptick();
+    apb_penable = 1'b1;
+    apb_await(result);
+    check_response(result, 1'b1, IDLE_LIMIT_ADDRESS, 1'b0, what);
+  endtask
+
+  // A second access that starts in the cycle after apb_pready waits in the
+  // pclk half, because the acknowledge of the first is still on its way
+  // back. The master drops apb_psel after 1 to 5 cycles and keeps the
+  // address, data and strobes until apb_pready, and the access must still
+  // be completed.
+  task automatic check_abandoned_access();
+    apb_result_t result;
+    logic [31:0] value;
+    bit early;
+    string what;
+    int points;
+    int shortest;
+    points = 0;
+    shortest = APB_TIMEOUT;
+    for (int held = 1; held <= 5; held++)
+      for (int write = 0; write < 2; write++) begin
+        value = 32'h0_5000 + 32'(held * 2 + write);
+        what = $sformatf("apb_psel dropped at cycle %0d", held);
+        apb_first_write(write ? ~value & 32'h000F_FFFF : value, "first of two back to back");
+        apb_drive(1'(write), IDLE_LIMIT_ADDRESS, value);
+        early = 1'b0;
+        repeat (held) begin
+          ptick();
+          apb_penable = 1'b1;
+          if (apb_edge_ready !== 1'b0)
+            early = 1'b1;
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        if (early) begin
+          fail($sformatf("apb_pready came before apb_psel fell (%s), so the point proves nothing", what));
+          apb_release();
+          continue;
+        end
+        apb_await(result);
+        if (held + result.waits + 1 < shortest)
+          shortest = held + result.waits + 1;
+        ptick();
+        if (apb_edge_ready !== 1'b0)
+          fail($sformatf("apb_pready is %b in the cycle after it rose (%s)", apb_edge_ready, what));
+        apb_release();
+        check_response(result, 1'(write), IDLE_LIMIT_ADDRESS, 1'b0, what);
+        if (!write && !result.timed_out && result.data !== value)
+          fail($sformatf("read of IDLE_LIMIT with %s returned %h, expected %h", what, result.data, value));
+        apb_expect(IDLE_LIMIT_ADDRESS, value, '1, {"after an access with ", what});
+        points++;
+      end
+    note($sformatf("apb_psel dropped in a waiting access: %0d points, apb_pready at cycle %0d or later", points, shortest));
+  endtask
+
+  // rst_n falls from the setup phase of a read that waits behind a write, up
+  // to the cycle in which the read is sent. The clk half is in reset before
+  // the request can reach it, so every point must end with PSLVERR.
+  task automatic check_reset_in_waiting_access();
+    apb_result_t result;
+    int points;
+    points = 0;
+    for (real offset = 0.0; offset < 2.5 * pclk_period_ns; offset += sweep_step_ns) begin
+      apb_first_write(32'h0_2468, "write before a waiting read");
+      apb_drive(1'b0, IDLE_LIMIT_ADDRESS, 32'h0);
+      fork
+        begin
+          ptick();
+          apb_penable = 1'b1;
+          apb_await(result);
+          apb_release();
+        end
+        begin
+          #(offset);
+          pulse_rst_n(RESET_MIN_NS);
+        end
+      join
+      points++;
+      check_response(result, 1'b0, IDLE_LIMIT_ADDRESS, 1'b1, $sformatf("rst_n %0.1f ns after its setup phase", offset));
+      settle_after_reset();
+      apb_expect(IDLE_LIMIT_ADDRESS, IDLE_LIMIT_RESET, '1, "after rst_n in a waiting read");
+    end
+    note($sformatf("rst_n in a waiting read: %0d points", points));
+  endtask
+
   task automatic test_resets();
     real span;
     apb_result_t result;
@@ -1625,6 +1761,10 @@ module ici_tb;
     control_setting = 32'h0;
     sweep_reset_in_write(1'b0, span);
     sweep_reset_in_read(1'b0, span);
+
+    // Accesses that wait in the pclk half
+    check_abandoned_access();
+    check_reset_in_waiting_access();
 
     // Traffic: presetn alone, then rst_n alone, then both, each in a symbol
     load_case("qpsk_2k");
