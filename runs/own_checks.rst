@@ -48,3 +48,72 @@ as below. The bad inputs were made in the build folder and are not kept.
      - a changed rounding constant in the multiplier; a corrupted expected
        word; pilots that lose their decision
      - TRANSFORM FAIL, compare exits 1, all subtract cases fail
+   * - ``make check-eq-port``
+     - the placed and final netlists of run 03 (``eq_valid`` into a
+       ``nor2b``, ``eq_data`` through ``a22oi`` enable muxes, ``eq_ready``
+       behind an inverter pair); ``tests/check_eq_port/bad.v`` with eleven
+       planted faults; a missing file, a positional pin list, an unknown
+       cell
+     - 126 and 63 problems, 11 problems, FAIL in each case, exit 1
+   * - ``make check-grid-frozen``
+     - the ECO's final DEF with one VDD Metal5 strap moved 2 um; one Metal1
+       rail segment deleted; no SPECIALNETS section; VSS missing; an
+       unparsed ``+ WIGGLE``; a changed DIEAREA or via definition
+     - ``VDD Metal5: 1 missing, 1 added``, ``VDD Metal1: 1 missing``, FAIL
+       in each case, exit 1
+   * - ``make eco-scan-shift``
+     - the ECO netlist with two links of chain 4 swapped; the SCE of
+       ``threshold_q[3]`` tied to 0
+     - ``the flops of ... are not in their order there``, FAIL; chain 3
+       mismatches on all 1,206 bits, FAIL
+   * - ``make eco-four-state``
+     - the ECO's ``ici_control.v`` without the THRESHOLD reset
+     - ``register 01c reads 000000xx``, FAIL
+   * - ``make eco-check-iteration``
+     - a log with 32,001 cycles; the THRESHOLD 0 logs given to the
+       non-zero run; a bench that ignores the plusargs
+     - above 32,000, FAIL; comes from a case at THRESHOLD 0, FAIL;
+       THRESHOLD not printed, FAIL
+   * - ``make eco-check-topmetal2``
+     - two 10 um TopMetal2 lines 3 um apart over 100 um added to the ECO
+       GDS; a GDS older than its DEF
+     - one marker, FAIL; stale GDS, FAIL
+   * - ``make eco-check-floorplan``
+     - the ECO's DEF with work 0 turned N to S and one SCD cut
+     - ``is R180, not R0``, chain 3 broken, FAIL
+   * - ``make check-handoff``
+     - copies of the ECO views with one LEF pin moved, one Liberty port
+       deleted, a port direction changed, an unparsed Liberty line, a
+       missing SPEF, ``source`` and a variable in an SDC, an SDC without a
+       load and without case analysis, two pin-order lines swapped, the
+       LEF height changed
+     - the fault named in each case, FAIL, exit 1
+   * - ``make cell-accounting``
+     - a DEF with one cell renamed; a hold cell deleted with the counts
+       fixed up; a missing ``cts.log``; the final DEF of the new clock
+       tree before its cell names were known
+     - unknown prefix, balance off by one, log missing, FAIL in each case
+   * - ``flow/report_paths.tcl``, ``flow/report_hold_cells.tcl``
+     - a wrong corner, an unknown mode, a missing SPEF; a database without
+       hold cells, one without macros, a missing file
+     - exit 1 and no report in each case
+   * - ``make path-excerpts``
+     - a report without paths
+     - ``no path``, FAIL, exit 1
+   * - clock tree stage (``flow/cts.tcl``)
+     - balancing turned off by a tolerance of 1.0 ns in a scratch copy
+     - the advance lies 0.83 to 1.27 ns, the stage stops with exit 1 and
+       writes no database
+   * - ECO layout stage (``eco/eco_layout.tcl``)
+     - the ECO without the buffer on ``write_q``
+     - ``nets over the fanout limit: u_registers.write_q (9)``, exit 1
+   * - ``tests/unit/eq_in``
+     - the skid buffer's space rule at 3 instead of 2; ready computed from
+       ``eq_valid``; ``empty`` without the port flops; the last carrier on
+       ``allow_now``; eight other single faults
+     - every run fails in each case (``4 words for the three skid
+       entries``, ``eq_ready moved between the edges`` and so on)
+   * - testbench, run ``resets``
+     - ``ici_registers.v`` with the parked access dropped (the mutant of
+       ``hold_access``)
+     - ``apb_pready never rose``, IDLE_LIMIT kept the first value, FAIL
