@@ -8,7 +8,7 @@ ROW = re.compile(r"^\s*(?:(\d+)\s+)?(?:[\d.]+\s+)?(?:[\d.]+\s+)?(-?[\d.]+)\s+(-?
 
 
 def paths(text):
-    for block in text.split("\nStartpoint: ")[1:]:
+    for block in ("\n" + text).split("\nStartpoint: ")[1:]:
         lines = ("Startpoint: " + block).splitlines()
         start = lines[0].split(": ", 1)[1].split()[0]
         end = next((l.split(": ", 1)[1].split()[0] for l in lines if l.startswith("Endpoint: ")), None)
