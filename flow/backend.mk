@@ -103,7 +103,7 @@ slack: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(FLOW_DIR)/signoff_slack
 
 # Worst paths of the final layout, one session a corner, and the cells from synthesis to layout
-.PHONY: paths cell-accounting reports
+.PHONY: paths cell-accounting reports runs-picture
 paths: $(REPORTS)/paths_slow.txt $(REPORTS)/paths_fast.txt
 reports: paths cell-accounting
 
@@ -118,3 +118,7 @@ reports: $(REPORTS)/hold_cells.txt
 
 $(REPORTS)/hold_cells.txt: flow/report_hold_cells.tcl flow/settings.tcl $(FLOW_DIR)/repair_timing.odb
 	$(LAYOUT) flow/report_hold_cells.tcl > $(LOGS)/report_hold_cells.log 2>&1 || (tail -20 $(LOGS)/report_hold_cells.log; exit 1)
+
+# The README's picture: the final layout at 900 pixels wide
+runs-picture: $(FLOW_DIR)/final.png
+	convert $< -resize 900x runs/layout.png
