@@ -23,8 +23,8 @@ Revisions
      - ``eco/threshold.patch`` on a copy of the RTL, ``eco/eco_layout.tcl``
        on the routed base
    * - sign-off configuration
-     - ``signoff/ici.toml`` (SIGNOFF PASS in run 03)
-     - ``signoff/ici_eco.toml`` (SIGNOFF PASS in run 04)
+     - ``signoff/ici.toml`` (SIGNOFF PASS in runs 05 and 06)
+     - ``signoff/ici_eco.toml`` (SIGNOFF PASS in runs 05 and 06)
    * - offset 0x01C
      - not a register, any access completes with PSLVERR
      - THRESHOLD, RW, reset 0, [7:0] CSI threshold (unsigned)
@@ -33,10 +33,10 @@ Revisions
      - 0x49434901
    * - ports, pins, pin order, outline, TopMetal1 grid
      -
-     - as the base (frozen check of run 04)
+     - as the base (frozen check and ``make check-handoff``, run 05)
    * - cells
      -
-     - 168 added (158 gates and 10 flops), none moved
+     - 169 added (159 gates and 10 flops), none moved
 
 In the ECO revision a carrier whose CSI is below THRESHOLD is left
 uncancelled. A THRESHOLD of 0, the reset value, gives the output of the base
@@ -222,7 +222,7 @@ and both revisions have the same budgets.
 
 Each delay counts from the clock as it reaches the registers of the block, at
 the mean arrival of the routed tree, and not from the clock pin. The latency
-of that tree was 2.09 ns at the slow corner in run 03.
+of that tree was 2.62 ns at the slow corner in run 05.
 
 The equalizer ports are on the west edge and the demapper ports on the east
 edge, both on Metal3 and Metal5. APB, clocks, resets, BIST and scan are on the
@@ -238,9 +238,9 @@ with 10 um between the VDD and the VSS strap of a pair. TopMetal2 is left
 free for the chip grid, which joins the straps through TopVia2 where it
 crosses them.
 
-On the 4K workload the block draws 23.4 mW (run 03), and the ECO revision
-23.5 mW (run 04). The static drop inside the block in run 03 is 0.10%
-(1.19 mV) on VSS and 0.07% (0.86 mV) on VDD, with ideal supplies at all 43
+On the 4K workload the block draws 21.8 mW (run 05), and the ECO revision
+21.9 mW. The static drop inside the block in run 05 is 0.068% (0.82 mV) on
+VSS and 0.049% (0.59 mV) on VDD, with ideal supplies at all 43
 TopMetal1 pins of each rail. The 3% budget covers that drop and the drop of
 the chip grid to the pins together, so the chip may use the rest of it.
 This figure holds only if each strap is fed, so the chip grid on TopMetal2
@@ -298,13 +298,12 @@ GDS.
      - 0 violations
    * - nothing on TopMetal2 (``make check-topmetal2`` on the GDS)
      - pass
-     - TBD_FIGURE
+     - pass
    * - static IR drop, worst rail
-     - 0.10% (1.19 mV)
-     - TBD_FIGURE
+     - 0.068% (0.82 mV)
+     - 0.068% (0.82 mV)
 
-The results are those of runs 03 and 04. The two TBD_FIGURE entries will be
-filled from the coming ECO run.
+The results are those of run 05 (``runs/05_closure.rst``).
 
 Scan
 ----
@@ -324,40 +323,38 @@ of the same clock leaf.
    * - 0
      - ``clk``
      - 996
-     - ECO_CHAIN_LENGTH
+     - 996
    * - 1
      - ``clk``
      - 996
-     - ECO_CHAIN_LENGTH
+     - 996
    * - 2
      - ``clk``
      - 996
-     - ECO_CHAIN_LENGTH
+     - 998
    * - 3
      - ``clk``
      - 996
-     - ECO_CHAIN_LENGTH
+     - 1,004
    * - 4
      - ``clk``
      - 996
-     - ECO_CHAIN_LENGTH
+     - 996
    * - 5
      - ``clk``
      - 996
-     - ECO_CHAIN_LENGTH
+     - 996
    * - 6
      - ``clk``
      - 996
-     - ECO_CHAIN_LENGTH
+     - 996
    * - 7
      - ``pclk``
      - 87
-     - ECO_CHAIN_LENGTH
+     - 87
 
-The base lengths are those of the latest stitch of the base flow, made after
-run 03 on the RTL with the new equalizer port flops, and will be refreshed
-from the rebuild. The ECO lengths will be filled from the scan shift check
-of the ECO run, which traces the chains in the ECO netlist.
+The lengths are those of run 05, traced in the final netlists by the scan
+shift checks. The ECO adds two flops to chain 2 and eight to chain 3.
 
 To shift, the tester sets ``scan_mode`` and ``scan_en`` high and runs ``clk``
 and ``pclk`` at 25 MHz (40 ns). Chains 0 to 6 shift on ``clk`` and chain 7 on

@@ -62,3 +62,22 @@ have ideal clocks and estimated wires.
      - 0
      - 168 cells added, 0 moved
      - ``04_eco.rst``
+   * - 05
+     - both revisions to GDS from a clean checkout, both whole sign-off runs
+       PASS
+     - +1.810 (ECO +1.810)
+     - 0
+     - +0.049 (func and shift, fast; ECO +0.051)
+     - 0
+     - 0
+     - 62,539 placed cells, 54.2%; ECO 169 added, 0 moved
+     - ``05_closure.rst``
+   * - 06
+     - release runs of both revisions
+     - RELEASE_WNS
+     - 0
+     - RELEASE_HOLD
+     - 0
+     - 0
+     - as run 05
+     - ``06_release.rst``
