@@ -76,7 +76,9 @@ Layout
 
 The patch is applied by hand to the routed database, since the changed
 registers' cones are small next to the ones that synthesis would rebuild
-around them (the resynthesized RTL has 238 more cells than the base). The
+around them (the resynthesized RTL of run 05 has 2,228 more cells than the
+base, because synthesis spends area on the new compare in the buffer read
+path). The
 new gates take their inputs from each other and from the Q pins of existing
 registers, which keep their RTL names in the database, and each changed register gets one gate in
 front of its D pin whose other input is the old D net. New cells are placed
@@ -90,7 +92,8 @@ incrementally, followed by the antenna check and filler placement.
    * - group
      - cells
    * - THRESHOLD decode, write and answer
-     - 10 gates, 8 hold muxes, 8 read-data gates, 1 error mux
+     - 10 gates, a buffer that keeps ``write_q`` within the fanout limit of
+       8, 8 hold muxes, 8 read-data gates, 1 error mux
    * - THRESHOLD flops
      - 8
    * - write-back compares and selects
@@ -103,9 +106,9 @@ incrementally, followed by the antenna check and filler placement.
      - 2
 
 The eight THRESHOLD flops sit on the ungated control leaves that clock
-IDLE_LIMIT (leaves 56, 61, 68, 69, 75, 89, 90 and 91), one on each, and the
-two compare flops on the buffer manager's leaves of the work tags (164 and
-167). Each new flop is stitched into its chain just ahead of a flop of the
+IDLE_LIMIT and the twiddle registers (leaves 85, 94, 95, 103, 106, 117 and
+120 in run 05, two of them on leaf 106), and the two compare flops on the
+buffer manager's leaves of the work tags (244 and 245). Each new flop is stitched into its chain just ahead of a flop of the
 same leaf, which is listed in ``build/eco/reports/eco_cells.txt``. The 150
 spare gates are not needed and stay tied.
 
@@ -116,14 +119,14 @@ spare gates are not needed and stay tied.
      - ECO
      - limit
    * - cells added
-     - 168 (158 gates, 10 flops)
-     - 300 added or moved
+     - 169 (159 gates, 10 flops)
+     - 300 added or moved (goal of ``signoff/ici_eco.toml``)
    * - cells moved, resized, removed
      - 0, 0, 0
      -
    * - nets rerouted
-     - 446 (362 whose wires were removed, the rest changed by the router
-       around them)
+     - 468 by the sign-off command's count (364 whose wires were removed,
+       the rest changed by the router around them)
      -
    * - router violations, antenna violations
      - 0, 0
