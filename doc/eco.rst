@@ -77,8 +77,8 @@ Layout
 The patch is applied by hand to the routed database, since the changed
 registers' cones are small next to the ones that synthesis would rebuild
 around them (the resynthesized RTL of run 05 has 2,228 more cells than the
-base, because synthesis spends area on the new compare in the buffer read
-path). The
+base, and its synthesis reports its latest path from ``u_control.mode_q[1]``
+into the buffer pin flops, where the base's runs in the transform lane). The
 new gates take their inputs from each other and from the Q pins of existing
 registers, which keep their RTL names in the database, and each changed register gets one gate in
 front of its D pin whose other input is the old D net. New cells are placed
