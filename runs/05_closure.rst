@@ -223,6 +223,27 @@ The stage logs give the repair by reason. At global placement
 capacitance violations (counted by net), after ``remove_buffers`` had taken
 out 3,239 buffers of synthesis.
 
+Hand-off views
+--------------
+
+``make handoff`` wrote the views of both revisions, and ``make
+check-handoff`` passed on them (last lines)::
+
+   check handoff: build/eco/handoff/ici.lef: 221 signal pins, 2 supply pins, outline 4371.84 x 2196.18 um
+   check handoff: build/eco/handoff/ici_slow.lib: library ici_slow, 221 ports
+   check handoff: build/eco/handoff/ici_fast.lib: library ici_fast, 221 ports
+   check handoff: build/eco/handoff/ici_func.sdc: 648 commands, clocks clk pclk
+   check handoff: build/eco/handoff/ici_shift.sdc: 680 commands, clocks clk pclk
+   check handoff: build/eco/handoff against build/flow/handoff: 223 LEF pins compared, outline equal
+   check handoff: build/eco/handoff against build/flow/handoff: 221 pin order entries compared
+   PASS: check handoff
+
+The Liberty models of earlier runs were written without the SPEF, because a
+scene defined after a plain ``read_spef`` is timed without it. They now
+read it (clk to ``eq_ready`` at the slow corner 1.73 ns before, 2.60 ns
+after, on the netlist of run 03). The check was seen to fail on ten bad
+copies of the views (``runs/own_checks.rst``).
+
 Not run or not checked
 ----------------------
 

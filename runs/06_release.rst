@@ -2,7 +2,9 @@ Run 06: release 1.0
 ===================
 
 The release runs were made on the clean checkout of run 05, brought to
-commit eac39bf, whose changes since e10a5bc are the run records of run 05,
+commit eac39bf, one after the other (a first ECO release run beside the base
+one was killed by the system for memory, with two DRC runs of the extra
+rules going on, and was started again alone), whose changes since e10a5bc are the run records of run 05,
 the layout picture and a fix of the path excerpt script, none of which the
 build reads. The databases of run 05 were used as built, and
 ``runs/signoff.csv`` held the figures that run 05 recorded.
@@ -13,7 +15,7 @@ build reads. The databases of run 05 were used as built, and
    SIGNOFF PASS ici: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
    signoff run signoff/ici_eco.toml --release --out build/eco/signoff_release
-   ECO_RELEASE_LINE
+   SIGNOFF PASS ici_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 At a release the extra bench run ``+test=symbols`` does not count for
 mutants and coverage, so both stand on the bench's own runs. They hold on
@@ -27,16 +29,16 @@ both revisions.
      - ECO
    * - mutants caught, all
      - 28 of 30 (93.3%, at least 85%)
-     - ECO_MUTANTS_ALL
+     - 28 of 30 (93.3%)
    * - mutants caught, control
      - 19 of 20 (95%, at least 70%)
-     - ECO_MUTANTS_CONTROL
+     - 19 of 20 (95%)
    * - lines, branches covered
      - 99.86%, 99.65%
-     - ECO_COVERAGE
+     - 99.86%, 99.66%
    * - record check against run 05
      - 17 of 17 figures within their bounds
-     - ECO_RECORD
+     - 20 of 20
 
 The three survivors are the same on both revisions. ``u_subtract.running``
 held at 1 keeps two clock gates open after a write-back, which changes only

@@ -74,9 +74,9 @@ have ideal clocks and estimated wires.
      - ``05_closure.rst``
    * - 06
      - release runs of both revisions
-     - RELEASE_WNS
+     - +1.810 (ECO +1.810)
      - 0
-     - RELEASE_HOLD
+     - +0.049 (ECO +0.051)
      - 0
      - 0
      - as run 05
