@@ -286,7 +286,7 @@ GDS.
      - pass
    * - DRC, extra rules of the kit
      - pass, in a separate run
-     - not run
+     - pass, in a separate run
    * - density
      - not run
      - not run

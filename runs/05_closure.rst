@@ -248,10 +248,24 @@ Not run or not checked
 ----------------------
 
 The kit's extra DRC rules and its density rules are left out of the whole
-runs. The separate DRC run with the extra rules is recorded below. No metal
-fill is drawn, so density was not run.
+runs. The separate DRC runs with the extra rules are recorded below. No metal
+fill is drawn, so density was not run. Every other check of both whole runs
+ran.
 
 Extra DRC rules
 ---------------
 
-EXTRA_DRC_RESULT
+The main and extra rules of the kit were run once more on the final GDS of
+each revision, ``signoff run --only drc`` from a copy of each configuration
+with ``[decks] extra_rules = true``, each with its own ``--out``. The GDS
+that they read was built in the development checkout from the same sources,
+and differs from run 05's only in the timestamps of its library and
+structure records (checked byte by byte; the DEFs are equal). Both passed with no marker
+(``05/drc_extra_base.txt``, ``05/drc_extra_eco.txt``)::
+
+   PASS  drc          3 of 3 items passed, 5898 s     (base)
+   PASS  drc          3 of 3 items passed, 5700 s     (ECO)
+
+Each run took about 95 minutes, most of it in the latch-up rules (LU.c and
+LU.c1). A first attempt on the base ended without a verdict or a report
+while run 05 and CI were going on, and was run again. Density was not checked.
