@@ -106,7 +106,8 @@ gives the same ICI as the centred one and needs no address arithmetic.
    S  = D2 * X       (complex, X from the table)  20 bits per axis
    w  = S >> 4 rounded:  round(S, 4)              16 bits, never saturates
 
-|S| is at most 2 x 2,047 x 85 = 347,990, so w stays within 21,750.
+Each axis of S is at most 2 x 2,047 x 85 = 347,990 in magnitude, so w stays
+within 21,750.
 
 Transform
 ~~~~~~~~~
