@@ -92,20 +92,27 @@ early: $(FLOW_DIR)/detail_place.def
 EQ_PORT_NETLISTS ?= $(FLOW_DIR)/detail_place.v
 
 check-eq-port: $(EQ_PORT_NETLISTS)
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS_DIR)
 	@status=0; for netlist in $^; do \
-	    log=build/checks/eq_port_$$(echo $$netlist | tr / _).log; \
+	    log=$(CHECKS_DIR)/eq_port_$$(echo $$netlist | tr / _).log; \
 	    python3 scripts/check_eq_port.py $$netlist > $$log 2>&1 || status=1; \
 	    echo "$$netlist: $$(tail -1 $$log)"; \
 	done; exit $$status
 
-# The ECO must leave every supply net's special wiring as the base has it
-check-grid-frozen: $(FLOW_DIR)/final.def $$(ECO_DIR)/final.def
-	python3 scripts/check_grid_frozen.py $^
+# Every ECO revision must leave each supply net's special wiring as the base has it
+GRID_BASE_DEF ?= $(FLOW_DIR)/final.def
+GRID_FROZEN_DIRS ?= $(ECO_DIR) $(ECO_ID_DIR)
 
-# Both final netlists, for make signoff
+check-grid-frozen: $$(GRID_BASE_DEF) $$(addsuffix /final.def,$$(GRID_FROZEN_DIRS))
+	@status=0; for def in $(addsuffix /final.def,$(GRID_FROZEN_DIRS)); do \
+	    echo "== $$def against $(GRID_BASE_DEF)"; python3 scripts/check_grid_frozen.py $(GRID_BASE_DEF) $$def || status=1; \
+	done; exit $$status
+
+# The final netlist of every revision, for make signoff
+EQ_PORT_FINAL_DIRS ?= $(FLOW_DIR) $(ECO_DIR) $(ECO_ID_DIR)
+
 check-eq-port-final:
-	$(MAKE) --no-print-directory check-eq-port EQ_PORT_NETLISTS="$(FLOW_DIR)/final.v $(ECO_DIR)/final.v"
+	$(MAKE) --no-print-directory check-eq-port EQ_PORT_NETLISTS="$(addsuffix /final.v,$(EQ_PORT_FINAL_DIRS))"
 
 check-floorplan: $(FLOW_DIR)/detail_place.def
 	$(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; status=$$?; \
@@ -138,16 +145,20 @@ unit:
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then
 # the project's own checks of what the command does not measure
-SIGNOFF_STEPS ?= signoff-run check-floorplan check-eq-port-final scan-shift four-state check-iteration check-topmetal2 \
-    eco-proof eco-signoff check-grid-frozen eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration \
-    eco-check-topmetal2 check-handoff reports path-excerpts
+SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iteration check-topmetal2 \
+    eco-proof eco-signoff eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration eco-check-topmetal2 \
+    eco-id-proof eco-id-signoff eco-id-check-floorplan eco-id-scan-shift eco-id-four-state eco-id-check-iteration \
+    eco-id-check-topmetal2 check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
-# Worst paths of both whole runs: five setup paths of func at the slow corner, the worst hold path of each mode at the fast one
+# Worst paths of every whole run: five setup paths of func at the slow corner, the worst hold path of each mode at the fast one
+PATH_EXCERPT_RUNS ?= $(SIGNOFF_OUT)/whole $(ECO_DIR)/signoff $(ECO_ID_DIR)/signoff
+
 path-excerpts:
-	@status=0; for run in $(SIGNOFF_OUT)/whole $(ECO_DIR)/signoff; do \
+	@status=0; for run in $(PATH_EXCERPT_RUNS); do \
+	    if [ ! -d $$run ]; then echo "path excerpt: FAIL: no run $$run"; status=1; continue; fi; \
 	    timing=$$run/timing; out=$$run/paths.txt; : > $$out; \
 	    python3 scripts/path_excerpt.py $$timing/func/slow_1p08V_125C/setup.rpt --count 5 --title "setup, func, slow" >> $$out || status=1; \
 	    for mode in func shift; do \
@@ -155,8 +166,11 @@ path-excerpts:
 	    done; echo "== $$out"; cat $$out; \
 	done; exit $$status
 
-# make signoff records the figures of both whole runs in runs/signoff.csv
-SIGNOFF_RECORD ?= --record
+# The released revisions are held to their rows of runs/signoff.csv, and make
+# signoff records the figures of the ID revision. SIGNOFF_RECORD=--record renews
+# the other two after a change that moves them.
+SIGNOFF_RECORD ?=
+ECO_ID_SIGNOFF_RECORD ?= --record
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole $(SIGNOFF_RECORD)
@@ -174,3 +188,6 @@ include flow/backend.mk
 
 # Functional ECO on the routed base database
 include eco/eco.mk
+
+# Metal-only ECO: the ECO revision with its own ID
+include eco/eco_id.mk

@@ -117,3 +117,86 @@ as below. The bad inputs were made in the build folder and are not kept.
      - ``ici_registers.v`` with the parked access dropped (the mutant of
        ``hold_access``)
      - ``apb_pready never rose``, IDLE_LIMIT kept the first value, FAIL
+
+Checks of both ECO revisions
+----------------------------
+
+Release 1.1 is a metal-only change on the release 1.0 ECO database, so we run
+every own check of the ECO on both revisions. Each check of
+``scripts/checks.mk`` takes the revision's build folder and design file as
+``ECO_REVISION_DIR`` and ``ECO_DESIGN``, which default to ``build/eco`` and
+``designs/ici_eco.json``. The ``eco-id-`` targets run the same rules on
+``build/eco_id``, and the targets ending in ``-both`` run them on the two
+revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.0 ECO (``build/eco``)
+     - release 1.1 (``build/eco_id``)
+   * - ``eco-scan-shift``
+     - chains of the base's final netlist in their order, added flops allowed
+     - chains exactly those of ``build/eco/final.v`` (``--unchanged``)
+   * - ``eco-four-state``
+     - THRESHOLD reads 0, ID reads 0x49434901
+     - THRESHOLD reads 0, ID reads 0x49434902
+   * - ``eco-check-iteration``, ``eco-check-topmetal2``,
+       ``eco-check-floorplan``
+     - ``designs/ici_eco.json``, views of ``build/eco``
+     - ``designs/ici_eco_id.json``, views of ``build/eco_id``
+
+The checks that compare revisions take lists of folders and cover all three
+revisions by default: ``check-grid-frozen`` (``GRID_FROZEN_DIRS`` against
+``GRID_BASE_DEF``), ``check-eq-port-final`` (``EQ_PORT_FINAL_DIRS``),
+``path-excerpts`` (``PATH_EXCERPT_RUNS``) and ``check-handoff``
+(``HANDOFF_CHECK_DIRS``). The hand-off check now takes two or more views
+folders and holds the LEF pins, pin order and outline of each to the first.
+
+Both revisions passed every check of ``scripts/checks.mk``, the grid check and
+the equalizer port check. The hand-off check passed on the views of both ECO
+revisions, written by ``flow/handoff.tcl`` into a scratch folder. With the
+base's views first it found the ECO revisions' pins, pin order and outline
+equal, and failed only because the base's GDS had not been merged at the time.
+The path excerpts were read from the timing reports of the ID revision's whole
+run, because neither of the other two whole runs was in the build folder. The
+bad inputs below were made in a scratch folder and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``make eco-id-scan-shift``
+     - ``build/eco`` checked against the base's netlist
+     - ``chain 2: 2 flops added to a chain that must stay as it was``, and 8
+       on chain 3, FAIL
+   * - ``make eco-id-four-state``
+     - ``build/eco`` with its own design file, expecting ID 0x49434902; and
+       ``build/eco_id`` expecting 0x49434901
+     - ``register 000 reads 49434901 ... expected 49434902`` and the reverse,
+       FAIL
+   * - ``make eco-id-check-iteration``
+     - the base's design file, whose testbench prints no THRESHOLD
+     - ``comes from a case whose THRESHOLD the bench did not print``, FAIL
+   * - ``make eco-id-check-topmetal2``
+     - the ECO's GDS with two 10 um TopMetal2 lines 3 um apart over 100 um; a
+       GDS older than its DEF
+     - one marker, FAIL; stale GDS, FAIL
+   * - ``make eco-id-check-floorplan``
+     - the ECO's DEF with work 0 turned N to S
+     - ``u_transform.u_work0.u_sram is R180, not R0``, FAIL
+   * - ``make check-grid-frozen``
+     - a second DEF with one VDD Metal5 strap moved 2 um
+     - first DEF PASS, second ``VDD Metal5: 1 missing, 1 added``, FAIL
+   * - ``make check-eq-port-final``
+     - ``tests/check_eq_port/bad.v`` as the third revision's netlist
+     - two PASS, third ``FAIL (11 problems)``
+   * - ``make check-handoff``
+     - a third views folder with two pin-order lines swapped; one folder only
+     - ``pin order entry 10 is south scan_in[4] ...`` and entry 11, FAIL;
+       usage error
+   * - ``make path-excerpts``
+     - a missing run folder ahead of a run whose reports hold no path
+     - ``no run``, then ``no path`` for each report, FAIL

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views of the base and ECO revisions, against each other and against their abstract."""
+"""Hand-off views of the base and ECO revisions, each against its abstract and against the base."""
 
 import argparse
 import os
@@ -919,21 +919,22 @@ def main():
     parser.add_argument("--corners", required=True, help="corners, separated by spaces")
     parser.add_argument("--modes", required=True, help="modes, separated by spaces")
     parser.add_argument("reference", help="views folder of the base revision")
-    parser.add_argument("changed", help="views folder of the revision that must keep its pins")
+    parser.add_argument("changed", nargs="+", help="views folders of the revisions that must keep the reference's pins")
     arguments = parser.parse_args()
     corners = arguments.corners.split()
     modes = arguments.modes.split()
 
     faults = []
     results = []
-    for folder in (arguments.reference, arguments.changed):
+    for folder in [arguments.reference] + arguments.changed:
         if not os.path.isdir(folder):
             faults.append(f"{folder}: no such folder")
             results.append((folder, None, None))
             continue
         lef, pin_order = check_folder(folder, arguments.top, corners, modes, faults)
         results.append((folder, lef, pin_order))
-    compare_revisions(results[0], results[1], faults)
+    for changed in results[1:]:
+        compare_revisions(results[0], changed, faults)
 
     for fault in faults:
         print(f"check handoff: {fault}")

@@ -182,10 +182,14 @@ def main():
     parser.add_argument("--report", help="chain report of the scan stitch step; without one the chains are traced")
     parser.add_argument("--compare", metavar="NETLIST",
                         help="netlist of the revision before, whose chains must stay in order within these")
+    parser.add_argument("--unchanged", action="store_true",
+                        help="the chains must hold exactly the flops of the --compare netlist, none added")
     parser.add_argument("--build", required=True)
     parser.add_argument("--simulator", required=True, help="simulator command, given a file list with -f")
     parser.add_argument("--timeout", type=float, default=600.0)
     arguments = parser.parse_args()
+    if arguments.unchanged and not arguments.compare:
+        parser.error("--unchanged needs --compare")
 
     problems = []
     try:
@@ -241,6 +245,8 @@ def main():
                 print(f"scan shift: chain {index}: {chain[position]} added before {following}")
             if [flop for flop in chain if flop in known] != old_chain:
                 problems.append(f"chain {index}: the flops of {arguments.compare} are not in their order there")
+            if arguments.unchanged and added:
+                problems.append(f"chain {index}: {len(added)} flops added to a chain that must stay as it was")
         missing = len(known - set(instances))
         if missing:
             problems.append(f"{missing} flops of {arguments.compare} are not in {arguments.netlist}")
