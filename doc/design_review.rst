@@ -7,7 +7,8 @@ shown, how severe it was, the fix now in the specification, and the test or
 run that covers it. Rows R1 to B5 come from the first review of the plan,
 rows C1 to C5 from a second one. Rows D1 to D7 come from a review of the
 signed-off implementation (RTL, constraints, sign-off configurations, flow
-and run records).
+and run records). Rows M1 to M5 come from a review of the plan for the
+metal-only ID change of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +254,53 @@ and run records).
        hold short at the fast corner. The clock tree stage fails beyond
        0.15 ns of the target.
      - ``build/flow/reports/sram_advance.txt``; run record of this pass
+   * - M1
+     - The plan had the metal-only stage write ``build/eco/final.def``,
+       which is also the start of its frozen check. The check then compares
+       the final DEF with itself, and any added cell passes.
+     - high
+     - The release 1.1 revision is built in ``build/eco_id/``, and the stage
+       reads the release 1.0 ECO database without writing it.
+     - the run record gives the start and final paths of the frozen check
+       (``runs/07_id_eco.rst``)
+   * - M2
+     - The ID patch was planned in the copy of the release 1.0 ECO
+       revision, so ``signoff/ici_eco.toml`` would fail its bench and proof
+       on the release 1.0 layout, which still reads 0x49434901.
+     - high
+     - A copy of its own in ``build/eco_id/src/``, with its own design file
+       and ``signoff/ici_eco_id.toml``. The files of release 1.0 are not
+       changed.
+     - ``make signoff``, which must pass ``signoff/ici_eco.toml`` unchanged
+       beside ``signoff/ici_eco_id.toml``
+   * - M3
+     - The plan allowed only the spare gates, about 1.1 mm from the register
+       file. A spare needs its tie removed and three nets of about 1.1 mm,
+       where the two read data bits' own AOI gates can swap roles over six
+       nets of about 100 um.
+     - medium
+     - Any placed cell may be reconnected. The ``a221oi`` and ``a22oi``
+       cones of ``read_data_q[0]`` and ``read_data_q[1]`` swap roles.
+     - the run record's table of cells, nets and slacks before and after
+       (``make eco-id-touched``)
+   * - M4
+     - The antenna repair of the release 1.0 ECO stage inserts diodes and
+       places them, so the cells added fail the frozen check of the base
+       layers.
+     - medium
+     - The metal-only stage repairs a violation by routing the net again on
+       other layers with metal bridges and inserts no cell. It stops if a
+       violation remains, and compares its instances with the start before
+       it writes.
+     - the stage's instance comparison; the goal of 0 on ``cells_added`` in
+       the whole sign-off run
+   * - M5
+     - Read by ID alone, 0x49434901 is the base, so software written that
+       way never uses THRESHOLD on the ECO revision of release 1.0.
+     - medium
+     - ``interface.rst`` gives three cases: 0x49434902, 0x49434901 with an
+       access to 0x01C that completes without PSLVERR, and 0x49434901 with
+       PSLVERR at 0x01C.
+     - the testbench reads 0x01C in each revision (run ``control`` on the
+       base, run ``threshold`` on both ECO revisions) and checks ID after
+       reset

@@ -1,12 +1,16 @@
-Functional ECO: CSI threshold
-=============================
+ECO revisions
+=============
 
-The ECO revision adds an 8-bit CSI threshold in the clk domain. A carrier
-whose CSI is below THRESHOLD adds no derivative term, so its work RAM bin is
-written as zero, as the bins at or beyond K are. At write-back it keeps its
-received value Y and its decision, so its buffer word is written back as it
-was read. Every other carrier is cancelled as in the base revision, and a
-THRESHOLD of 0 (the reset value) gives exactly the base revision's output.
+CSI threshold, release 1.0
+--------------------------
+
+The ECO revision of release 1.0 adds an 8-bit CSI threshold in the clk
+domain. A carrier whose CSI is below THRESHOLD adds no derivative term, so
+its work RAM bin is written as zero, as the bins at or beyond K are. At
+write-back it keeps its received value Y and its decision, so its buffer
+word is written back as it was read. Every other carrier is cancelled as in
+the base revision, and a THRESHOLD of 0 (the reset value) gives exactly the
+base revision's output.
 
 The frozen RTL, testbench, model and flow scripts are not edited. The change
 to them is ``eco/threshold.patch``, which ``make eco-rtl`` applies to a copy
@@ -15,7 +19,7 @@ model. The layout change is ``eco/eco_layout.tcl``, which works on the routed
 base database ``build/flow/final.odb``.
 
 Register
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +49,7 @@ write-back of one iteration must compare against the same value. Note that the b
 0x01C with PSLVERR.
 
 Logic
------
+~~~~~
 
 The compare is made three times, each beside the registers that need it.
 
@@ -72,7 +76,7 @@ carrying a flag down four stages, which is safe because THRESHOLD cannot
 change while an iteration runs.
 
 Layout
-------
+~~~~~~
 
 The patch is applied by hand to the routed database, since the changed
 registers' cones are small next to the ones that synthesis would rebuild
@@ -138,7 +142,7 @@ TopMetal1 grid unchanged, and the clock tree changed only by the ten new
 sinks.
 
 Proof
------
+~~~~~
 
 ``make eco-proof`` proves ``build/eco/final.v`` equal to the patched RTL
 with the equivalence script of the base flow. It passed (EQUIVALENT), and it
@@ -175,7 +179,7 @@ next-state cones of paired registers and equal initial values give
 sequential equivalence.
 
 Tests
------
+~~~~~
 
 The model applies the same rule (``derivative`` and ``writeback`` of
 ``model/ici_model.py`` take the threshold), and the case generator writes it
@@ -209,3 +213,139 @@ with the value kept, runs ``threshold_4k``, then ``qpsk_2k`` with THRESHOLD
 back at 0, and ends with ``presetn`` alone (value kept) and ``rst_n`` (value
 cleared). ``check_running_refusals`` of the control run also tries a
 THRESHOLD write while running.
+
+Revision in ID, release 1.1
+---------------------------
+
+Software and the production tester read the revision of the block in the
+low byte of ID. Both revisions of release 1.0 read 0x49434901, so the only
+way to tell the ECO revision from the base is an access to 0x01C, which
+answers PSLVERR in every revision while the clk domain is in reset. In
+release 1.1 the ECO revision therefore reads 0x49434902. The release 1.0
+ECO revision is already with chip integration, whose base layers are fixed,
+so the change is made in metal only on its final database, and both
+revisions of release 1.0 stay as they are. ``interface.rst`` gives how
+software tells the three revisions apart.
+
+The RTL change is ``eco/id.patch``, which sets ``IDENTIFIER`` in
+``ici_registers.v`` and the ID that the testbench expects to 0x49434902.
+``make eco-id-rtl`` applies ``eco/threshold.patch`` and then
+``eco/id.patch`` to a copy of its own in ``build/eco_id/src/``, so the
+release 1.0 copy in ``build/eco/src/`` and its sign-off do not see the new
+ID. The layout change is ``eco/eco_id_layout.tcl``, which reads
+``build/eco/final.odb`` and writes only into ``build/eco_id/``.
+
+Cells reconnected
+~~~~~~~~~~~~~~~~~
+
+ID is answered from ``read_data_q`` of ``u_registers``, the APB read data
+flops in the pclk domain. Only bits 0 and 1 change, and in the netlist each
+of them has a small D cone of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - D cone in release 1.0
+     - ID read, release 1.0
+     - ID read, release 1.1
+   * - ``u_registers.read_data_q[0]``
+     - ``a221oi`` (response data, Q as hold feedback, and the ID term on
+       C1), then an inverter
+     - 1
+     - 0
+   * - ``u_registers.read_data_q[1]``
+     - ``a22oi`` (response data and Q as hold feedback), then an inverter
+     - 0
+     - 1
+
+For 0x49434902 the two cones swap roles. The ``a221oi`` takes bit 1's
+response data (``u_control.data_q[1]``) and the Q of ``read_data_q[1]`` as
+feedback, and the ``a22oi`` takes those of bit 0. Both gates are selected by
+the same two signals (the answer of the handshake and the hold), so their
+select inputs and the ID term stay connected as they are. Each AOI must then
+reach the other flop's D pin, either with its own inverter driving that pin
+or through the other bit's inverter. The stage measures both and takes the
+one with the shorter nets. Either way six nets change (two response data
+bits, two Q feedback nets, and the outputs of the two inverters or of the
+two AOIs), each about 100 um long at the register file. No cell is added, removed, moved or
+resized, and the scan inputs of the flops are not touched, so the chains
+stay as they are.
+
+We reconnect these local gates instead of using the spare bank. The base
+holds 150 spare gates (40 ``nand2``, 40 ``nor2``, 30 inverters, 20 ``mux2``
+and 20 ``a21oi``), each tied low by a tie cell of its own and kept
+dont_touch, placed by ``flow/spares.tcl`` beside the derivative and
+subtract-and-decide units, about 1.1 mm from the register file. Note that
+the bank would have served, although its gates are all tied low and it
+holds no flop. The two read data flops already exist, so a new ID needs
+only combinational logic in front of their D pins. For example, bit 1 could
+take a spare ``nand2`` fed by its own AOI and by the inverted ID term, and
+bit 0's ID input could be tied low by a spare's tie cell. That needs the
+``nand2``'s inputs taken off their tie and three nets of about 1.1 mm to
+and from it, against six nets of about 100 um for the swap. The stage
+writes the half perimeters of both into
+``build/eco_id/reports/eco_id_changes.txt``, and the spares stay tied and
+unused.
+
+Layout
+~~~~~~
+
+The metal-only stage changes connections and wires and nothing else.
+
+- It reads ``build/eco/final.odb`` and writes only into ``build/eco_id/``,
+  so the start that its frozen check compares against is never written.
+- It reconnects the six nets at their pins, removes their wires and routes
+  them incrementally. No cell is added, removed, moved or resized,
+  the filler cells stay, and nothing is legalized.
+- It runs the antenna check after the route. A violation is repaired by
+  routing that net again on other layers, with metal bridges, and never with
+  a diode, because a diode is a new cell that needs a place in the rows. If a
+  violation remains, the stage stops.
+- Before it writes its database, it compares its instances, their masters
+  and their places with those of the start, and stops on any difference. It
+  also stops if the router leaves a violation or a changed net drives more
+  than eight inputs.
+
+Extraction, the GDS and the hand-off views then follow as for the release
+1.0 ECO revision. The router may also move wires of nets next to the changed
+ones, which the count of rerouted nets at sign-off includes.
+``make eco-id-touched`` reports the cells, nets and slacks of the changed
+paths at the slow and fast corners, on the release 1.0 ECO database and on
+the new one. The figures of the run are in ``runs/07_id_eco.rst``.
+
+Proof and tests
+~~~~~~~~~~~~~~~
+
+``make eco-id-proof`` proves ``build/eco_id/final.v`` equal to the RTL with
+both patches, with the equivalence script of the release 1.0 ECO revision
+and under the same limits (see Proof above). The testbench of
+``designs/ici_eco_id.json`` runs from the copy in ``build/eco_id/src/``. It
+expects 0x49434902 wherever it reads ID, which the workload, modes, 8K,
+control and reset runs do after reset, and its ``+test=threshold`` run reads
+and writes THRESHOLD at 0x01C.
+
+Sign-off
+~~~~~~~~
+
+``signoff/ici_eco_id.toml`` includes the same locked limits as the other two
+configurations, takes its RTL and testbench from ``designs/ici_eco_id.json``
+and judges ``build/eco_id/final.def`` and ``build/eco_id/final.gds``. Its
+frozen check starts from ``build/eco/final.def`` and keeps the base layers,
+placement, clock tree, pins, pin order, outline and ports, with TopMetal1
+and TopVia1 as frozen layers. Its goals are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``
+     - 0 each
+   * - ``nets_rerouted``
+     - recorded
+
+Against the base the count stays that of release 1.0, 169 cells added of
+the 300 allowed. ``signoff/ici_eco.toml`` is unchanged and still judges the
+release 1.0 ECO revision against the base, and ``make signoff`` runs it
+beside ``signoff/ici_eco_id.toml``.

@@ -2,12 +2,14 @@ Integration notes
 =================
 
 Ottrelite-ICI is delivered as a hard block for the top level of the
-demodulator, in two revisions with the same outline, pins and supply pins.
-The base revision is the frozen design. The ECO revision adds the CSI
-threshold of ``eco.rst`` and is built on the routed base. Both are delivered
-because the ECO waits for the field trial, so the top level should be able
-to take either. This page lists what the top level has to do for the block
-to work as specified.
+demodulator, in three revisions with the same outline, pins and supply pins.
+The base revision is the frozen design. The ECO revision of release 1.0 adds
+the CSI threshold of ``eco.rst`` and is built on the routed base. The base
+and an ECO revision are both delivered because the ECO waits for the field
+trial, so the top level should be able to take either. The ECO revision of
+release 1.1 is the release 1.0 ECO revision with its own ID, changed in
+metal only. This page lists what the top level has to do for the block to
+work as specified.
 
 Revisions
 ---------
@@ -17,42 +19,69 @@ Revisions
 
    * -
      - base
-     - ECO
+     - ECO, release 1.0
+     - ECO, release 1.1
    * - source
-     - RTL in ``rtl/``, layout by the scripts in ``flow/``
-     - ``eco/threshold.patch`` on a copy of the RTL, ``eco/eco_layout.tcl``
-       on the routed base
+     - RTL in ``rtl/``
+     - ``eco/threshold.patch`` on a copy of the RTL in ``build/eco/src/``
+     - ``eco/threshold.patch``, then ``eco/id.patch``, on a copy of its own
+       in ``build/eco_id/src/``
+   * - layout
+     - the scripts in ``flow/``, built in ``build/flow/``
+     - ``eco/eco_layout.tcl`` on the routed base, built in ``build/eco/``
+     - ``eco/eco_id_layout.tcl`` on ``build/eco/final.odb``, which it reads
+       and never writes, built in ``build/eco_id/``
+   * - hand-off views
+     - ``build/flow/handoff/``
+     - ``build/eco/handoff/``
+     - ``build/eco_id/handoff/``
    * - sign-off configuration
      - ``signoff/ici.toml`` (SIGNOFF PASS in runs 05 and 06)
      - ``signoff/ici_eco.toml`` (SIGNOFF PASS in runs 05 and 06)
+     - ``signoff/ici_eco_id.toml`` (``runs/07_id_eco.rst``)
    * - offset 0x01C
      - not a register, any access completes with PSLVERR
      - THRESHOLD, RW, reset 0, [7:0] CSI threshold (unsigned)
+     - THRESHOLD, as release 1.0
    * - ID at 0x000
      - 0x49434901
      - 0x49434901
-   * - ports, pins, pin order, outline, TopMetal1 grid
-     -
-     - as the base (frozen check and ``make check-handoff``, run 05)
+     - 0x49434902
    * - cells
      -
-     - 169 added (159 gates and 10 flops), none moved
+     - 169 added to the base (159 gates and 10 flops), none moved
+     - those of the ECO revision of release 1.0, in the same places
 
-In the ECO revision a carrier whose CSI is below THRESHOLD is left
+The ports, pins, pin order and outline are the same in all three revisions.
+``make check-handoff`` compares the views of both ECO revisions with those
+of the base, and the frozen check of each ECO revision holds them, with the
+TopMetal1 grid, to its start (the base for release 1.0, the release 1.0 ECO
+revision for release 1.1). The figures of the base and the release 1.0 ECO
+revision on this page come from run 05, and those of the release 1.1
+revision are in ``runs/07_id_eco.rst``.
+
+Software tells the revisions apart by ID and, where ID is 0x49434901, by an
+access to 0x01C, as ``interface.rst`` gives under ID.
+
+The release 1.1 revision changes metal only. Its cells, their places and the
+filler cells are those of the release 1.0 ECO revision, whose base layers
+chip integration has already fixed, so every mask below the changed metal
+layers stays and only the rewired metal and via layers need new masks. Only
+the read data of ID differs, and every other register and port behaves as in
+release 1.0.
+
+In both ECO revisions a carrier whose CSI is below THRESHOLD is left
 uncancelled. A THRESHOLD of 0, the reset value, gives the output of the base
 revision. The cases in which a THRESHOLD write is refused are given in
 ``interface.rst``, in the ECO row of the table of requests that meet.
-
-Software written for the ECO revision also runs on the base, where its
+Software written for an ECO revision also runs on the base, where its
 THRESHOLD accesses end with PSLVERR and the output is that of THRESHOLD 0.
-The ID does not tell the two apart. Software that needs to know reads
-0x01C, which only the base answers with PSLVERR.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the same set of views for each revision, see the
-README for the folders.
+``make handoff`` writes the same set of views for each revision, into the
+folders given under Revisions.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +130,7 @@ between two symbols, and the first word that it accepts must be carrier 0 of
 a symbol. After every ``rst_n`` software must load the twiddle tables again
 (words 0 to 511 in order) before it sets CONTROL.enable, and it must do the
 same after every memory test. Mode, constellation and guard can only be
-changed while STATUS.stopped is 1. In the ECO revision software writes
+changed while STATUS.stopped is 1. In the ECO revisions software writes
 THRESHOLD with them, before the start, because ``rst_n`` clears it.
 
 DVB-H time slicing stops the equalizer stream for long periods. IDLE_LIMIT
@@ -151,7 +180,7 @@ Ports and timing
 
 The views assume the budgets that the neighbours were given, with the driver
 of each input and the load of each output below. All minimum delays are 0,
-and both revisions have the same budgets.
+and all three revisions have the same budgets.
 
 .. list-table::
    :header-rows: 1
@@ -226,8 +255,8 @@ of that tree was 2.62 ns at the slow corner in run 05.
 
 The equalizer ports are on the west edge and the demapper ports on the east
 edge, both on Metal3 and Metal5. APB, clocks, resets, BIST and scan are on the
-south edge, on Metal2 and Metal4. The pin order was frozen with the ECO, so
-both revisions have the same pin order.
+south edge, on Metal2 and Metal4. The pin order was frozen with the ECO of
+release 1.0.
 
 Power
 -----
@@ -238,13 +267,13 @@ with 10 um between the VDD and the VSS strap of a pair. TopMetal2 is left
 free for the chip grid, which joins the straps through TopVia2 where it
 crosses them.
 
-On the 4K workload the block draws 21.8 mW (run 05), and the ECO revision
-21.9 mW. The static drop inside the block in run 05 is 0.068% (0.82 mV) on
-VSS and 0.049% (0.59 mV) on VDD, with ideal supplies at all 43
+On the 4K workload the block draws 21.8 mW (run 05), and the release 1.0 ECO
+revision 21.9 mW. The static drop inside the block in run 05 is 0.068%
+(0.82 mV) on VSS and 0.049% (0.59 mV) on VDD, with ideal supplies at all 43
 TopMetal1 pins of each rail. The 3% budget covers that drop and the drop of
-the chip grid to the pins together, so the chip may use the rest of it.
-This figure holds only if each strap is fed, so the chip grid on TopMetal2
-should reach all of them.
+the chip grid to the pins together, so the chip may use the rest of it. This
+figure holds only if each strap is fed, so the chip grid on TopMetal2 should
+reach all of them.
 
 Layout
 ------
@@ -265,22 +294,24 @@ of the chip must cover the block, and the density check on the chip GDS is
 the first to include it.
 
 The macro LEFs state no antenna values, so the flow places an
-``sg13g2_antennanp`` diode beside each SRAM input and each gate that an
-SRAM output drives. Antennas are then repaired after global and after
-detailed routing, with a 10% margin on the antenna ratios. The ECO is
+``sg13g2_antennanp`` diode beside each SRAM input and each gate that an SRAM
+output drives. Antennas are then repaired after global and after detailed
+routing, with a 10% margin on the antenna ratios. The ECO of release 1.0 is
 checked again after its incremental route and repaired where needed. The
-results of the sign-off antenna check are in the table below. The abstract LEF gives each signal
-pin its antenna figures (gate area and partial metal areas), so the router
-of the top level can account for the part of each net inside the block. A
-net that crosses the edge of the block is checked whole only on the chip
-GDS.
+metal-only stage of release 1.1 repairs a violation by routing the net again
+on other layers, never with a diode, because a new cell would change the
+base layers. The results of the sign-off antenna check are in the table
+below. The abstract LEF gives each signal pin its antenna figures (gate area
+and partial metal areas), so the router of the top level can account for the
+part of each net inside the block. A net that crosses the edge of the block
+is checked whole only on the chip GDS.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - base
-     - ECO
+     - ECO, release 1.0
    * - DRC, main rules of the kit, SRAMs as black boxes
      - pass
      - pass
@@ -311,7 +342,8 @@ Scan
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
 ``clk`` and chain 7 on ``pclk``, so no chain crosses a domain. The ten flops
 of the ECO were stitched into the existing chains, each just ahead of a flop
-of the same clock leaf.
+of the same clock leaf. The release 1.1 revision changes no scan connection
+and has the chains of the release 1.0 ECO revision.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +351,7 @@ of the same clock leaf.
    * - chain
      - clock
      - base (flops)
-     - ECO (flops)
+     - ECO, release 1.0 (flops)
    * - 0
      - ``clk``
      - 996

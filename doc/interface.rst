@@ -211,8 +211,8 @@ handshake, so an access to it takes several ``pclk`` cycles of wait state.
    * - 0x000
      - ID
      - RO
-     - 0x49434901
-     - block identifier and revision
+     - by revision
+     - [31:8] block identifier 0x494349 (``ICI`` in ASCII), [7:0] revision
    * - 0x004
      - CONTROL
      - RW
@@ -261,6 +261,48 @@ handshake, so an access to it takes several ``pclk`` cycles of wait state.
 An access to any other offset, a read of TWIDDLE, a write to a read-only
 register and a write whose ``apb_pstrb`` is not 4'b1111 complete with
 PSLVERR, read 0 and change nothing.
+
+ID
+~~
+
+The block is delivered in three revisions. The two ECO revisions add the
+THRESHOLD register at 0x01C (``eco.rst``), and the base answers an access to
+that offset as to any other unlisted one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release
+     - ID
+     - offset 0x01C
+   * - base
+     - 1.0
+     - 0x49434901
+     - not a register
+   * - ECO, CSI threshold
+     - 1.0
+     - 0x49434901
+     - THRESHOLD
+   * - ECO with its own ID
+     - 1.1
+     - 0x49434902
+     - THRESHOLD
+
+Software tells the three apart by reading ID and, where ID is 0x49434901,
+by reading 0x01C:
+
+- 0x49434902: the ECO revision of release 1.1.
+- 0x49434901 and an access to 0x01C that completes without PSLVERR: the ECO
+  revision of release 1.0.
+- 0x49434901 with PSLVERR at 0x01C: the base.
+
+ID is in the pclk domain and answers at any time, while THRESHOLD is behind
+the register handshake. During ``rst_n`` and shortly after it (see Resets)
+every revision answers 0x01C with PSLVERR, so software must wait until the
+clk-domain registers answer normally, or it will take an ECO revision of
+release 1.0 for the base. The probe must be a read, because a write
+changes THRESHOLD and is refused with PSLVERR while the canceller runs.
 
 CONTROL
 ~~~~~~~
@@ -316,7 +358,7 @@ Requests that meet
        is sent as it came; STATUS.stopped rises when the last word has left
    * - TWIDDLE write while not stopped or during a memory test
      - PSLVERR, no write
-   * - THRESHOLD write (ECO revision) unless STATUS.stopped is 1 and
+   * - THRESHOLD write (ECO revisions) unless STATUS.stopped is 1 and
        CONTROL.enable is 0
      - PSLVERR, THRESHOLD keeps its value
    * - start while a memory test runs or the tables are not valid

@@ -200,3 +200,32 @@ bad inputs below were made in a scratch folder and are not kept.
    * - ``make path-excerpts``
      - a missing run folder ahead of a run whose reports hold no path
      - ``no run``, then ``no path`` for each report, FAIL
+
+Guards of the metal-only stage
+------------------------------
+
+``eco/eco_id_layout.tcl`` stops before it writes its database when an
+instance differs from the start, and refuses a start database that lies in its
+own output folder. Both were run once on bad inputs, from scratch copies that
+write into a scratch folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - guard
+     - bad input
+     - result
+   * - instance comparison
+     - a copy of the stage that places an ``sg13g2_antennanp`` beside
+       ``read_data_q[0]`` and moves one filler cell by 0.48 um after routing
+     - ``added probe_diode``, ``changed FILLER_0_5032``, then
+       ``eco_id: 2 instances differ from the start database``, exit 1, no
+       database written
+   * - start outside the output folder
+     - ``ECO_DIR=build/eco`` with the start ``build/eco/final.odb``
+     - ``the start database build/eco/final.odb lies in the output folder
+       build/eco``, exit 1
+
+The antenna stop (a violation left after rerouting with metal bridges) was
+not seen to fail, because no changed net broke an antenna rule and no bad
+input for it was built.
