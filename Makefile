@@ -148,7 +148,7 @@ unit:
 SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iteration check-topmetal2 \
     eco-proof eco-signoff eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration eco-check-topmetal2 \
     eco-id-proof eco-id-signoff eco-id-check-floorplan eco-id-scan-shift eco-id-four-state eco-id-check-iteration \
-    eco-id-check-topmetal2 check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
+    eco-id-check-topmetal2 eco-id-touched check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
