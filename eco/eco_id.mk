@@ -15,7 +15,7 @@ ECO_ID_START := $(ECO_DIR)/final.odb
 eco-id-rtl: $(ECO_ID_SRC)/patched
 eco-id-synth: $(ECO_ID_NETLIST)
 eco-id-layout: $(ECO_ID_DIR)/eco.odb
-eco-id-final: $(ECO_ID_DIR)/final.def $(ECO_ID_DIR)/final.v $(ECO_ID_DIR)/final.gds $(ECO_ID_DIR)/final_slow.spef
+eco-id-final: $(ECO_ID_NETLIST) $(ECO_ID_DIR)/final.def $(ECO_ID_DIR)/final.v $(ECO_ID_DIR)/final.gds $(ECO_ID_DIR)/final_slow.spef
 
 # A copy of its own: the threshold patch, then the ID patch
 $(ECO_ID_SRC)/patched: $(ECO_PATCH) $(ECO_ID_PATCH) $(RTL) $(wildcard tb/*.sv model/*.py tests/cases/*/*.hex)
@@ -44,7 +44,9 @@ $(ECO_ID_NETLIST): $(ECO_ID_DIR)/stamps/synth.hash
 	$(SYNTHESIS) > $(ECO_ID_LOGS)/synth.log 2>&1 || (tail -20 $(ECO_ID_LOGS)/synth.log; exit 1)
 
 # Layout: connections only, on the final database of the release 1.0 ECO revision,
-# which the stage reads and never writes
+# which the stage reads and never writes. The stage does not read the netlist of
+# this synthesis, which is the reference of the proof and of sign-off, so
+# eco-id-final names it.
 $(ECO_ID_DIR)/stamps/eco_id_layout.hash: eco/eco_id_layout.tcl $(ECO_ID_START) $(BACKEND_SETTINGS) FORCE
 	$(eco_stamp)
 
