@@ -32,3 +32,22 @@ ici_eco,setup_slack_ns,1.81004
 ici_eco,synth_cells,53522
 ici_eco,timed_endpoints,45743
 ici_eco,wire_length_um,4.3383e+06
+ici_eco_id,bench_iter_cycles_2k,14188
+ici_eco_id,bench_iter_cycles_4k,30266
+ici_eco_id,cell_area_um2,962234
+ici_eco_id,core_area_um2,9.45838e+06
+ici_eco_id,die_area_um2,9.60135e+06
+ici_eco_id,eco_id_cells_added,0
+ici_eco_id,eco_id_cells_removed,0
+ici_eco_id,eco_id_cells_resized,0
+ici_eco_id,eco_id_nets_rerouted,6
+ici_eco_id,excepted_endpoints,14636
+ici_eco_id,exceptions,11
+ici_eco_id,hold_slack_ns,0.051069
+ici_eco_id,max_delays_ns,50.937
+ici_eco_id,period_ns,10.937
+ici_eco_id,power_mw,21.8706
+ici_eco_id,setup_slack_ns,1.81004
+ici_eco_id,synth_cells,50979
+ici_eco_id,timed_endpoints,45743
+ici_eco_id,wire_length_um,4.33847e+06
