@@ -268,7 +268,9 @@ reach the other flop's D pin, either with its own inverter driving that pin
 or through the other bit's inverter. The stage measures both and takes the
 one with the shorter nets. Either way six nets change (two response data
 bits, two Q feedback nets, and the outputs of the two inverters or of the
-two AOIs), each about 100 um long at the register file. No cell is added, removed, moved or
+two AOIs). The new connections are short, because the flops stand 55 um
+apart and the response data flops 45 to 85 um above them, and in run 07 the
+six nets grew by about 170 um in all. No cell is added, removed, moved or
 resized, and the scan inputs of the flops are not touched, so the chains
 stay as they are.
 
@@ -282,9 +284,9 @@ holds no flop. The two read data flops already exist, so a new ID needs
 only combinational logic in front of their D pins. For example, bit 1 could
 take a spare ``nand2`` fed by its own AOI and by the inverted ID term, and
 bit 0's ID input could be tied low by a spare's tie cell. That needs the
-``nand2``'s inputs taken off their tie and three nets of about 1.1 mm to
-and from it, against six nets of about 100 um for the swap. The stage
-writes the half perimeters of both into
+``nand2``'s inputs taken off their tie, three nets of about 1.1 mm to and
+from it and a fourth to the tie, against six short changes for the swap.
+The stage writes the half perimeters of both into
 ``build/eco_id/reports/eco_id_changes.txt``, and the spares stay tied and
 unused.
 

@@ -81,3 +81,14 @@ have ideal clocks and estimated wires.
      - 0
      - as run 05
      - ``06_release.rst``
+   * - 07
+     - ID revision of release 1.1 in metal only; all three revisions from a
+       clean checkout, whole sign-off PASS; release run of the ID revision
+     - +1.810 (all three)
+     - 0
+     - +0.049 (base), +0.051 (both ECO revisions)
+     - 0
+     - 0
+     - as run 05; ID revision 0 cells added, removed, resized or moved, 6
+       nets rerouted
+     - ``07_id_eco.rst``
