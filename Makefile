@@ -9,6 +9,15 @@ REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
 SIGNOFF_CONFIG ?= signoff/ici.toml
 
+# A derivative's build can replace stage scripts from its own folder, add settings
+# on top of the base's and take its pins from another layout's DEF
+FLOW_STAGE_DIR ?=
+FLOW_SETTINGS ?=
+FLOW_BACKEND_SETTINGS ?=
+PIN_SOURCE_DEF ?=
+export FLOW_SETTINGS FLOW_BACKEND_SETTINGS PIN_SOURCE_DEF
+stage_script = $(or $(if $(FLOW_STAGE_DIR),$(wildcard $(FLOW_STAGE_DIR)/$(1).tcl)),flow/$(1).tcl)
+
 export FLOW_DIR
 export TOP := ici
 export SYNTH_DIR := $(FLOW_DIR)/synth
@@ -49,20 +58,25 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 STAGES := floorplan macros pins power scan_swap global_place scan_stitch spares detail_place
 input_floorplan := $(SYNTH_NETLIST)
 input_macros := $(FLOW_DIR)/floorplan.odb
-input_pins := $(FLOW_DIR)/macros.odb
-input_power := $(FLOW_DIR)/pins.odb
+input_pins := $(FLOW_DIR)/macros.odb $(PIN_SOURCE_DEF)
+input_power := $(FLOW_DIR)/pins.odb $(if $(PIN_SOURCE_DEF),$(REPORTS)/pins_check.txt)
 input_scan_swap := $(FLOW_DIR)/power.odb
 input_global_place := $(FLOW_DIR)/scan_swap.odb
 input_scan_stitch := $(FLOW_DIR)/global_place.odb
 input_spares := $(FLOW_DIR)/scan_stitch.odb
 input_detail_place := $(FLOW_DIR)/spares.odb
 
-$(addprefix $(STAMPS)/,$(addsuffix .hash,$(STAGES))): $(STAMPS)/%.hash: flow/%.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk $$(input_$$*) FORCE
+$(addprefix $(STAMPS)/,$(addsuffix .hash,$(STAGES))): $(STAMPS)/%.hash: $$(call stage_script,$$*) flow/settings.tcl $(FLOW_SETTINGS) $(SDC_FILES) tools/tools.mk $$(input_$$*) FORCE
 	$(update_stamp)
 
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))): $(FLOW_DIR)/%.odb: $(STAMPS)/%.hash
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(LAYOUT) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || (tail -20 $(LOGS)/$*.log; exit 1)
+	$(LAYOUT) $(call stage_script,$*) > $(LOGS)/$*.log 2>&1 || (tail -20 $(LOGS)/$*.log; exit 1)
+
+# Pins and macros taken from another layout must stand as there before the grid is built on them
+$(REPORTS)/pins_check.txt: $(FLOW_DIR)/pins.odb scripts/check_pins.py $(PIN_SOURCE_DEF)
+	python3 scripts/check_pins.py --macros 'RM_IHPSG13_.*' $(PIN_SOURCE_DEF) $(FLOW_DIR)/pins.def > $@.new || (cat $@.new; rm $@.new; exit 1)
+	mv $@.new $@
 
 $(FLOW_DIR)/scan_stitch.v $(FLOW_DIR)/detail_place.def $(FLOW_DIR)/detail_place.v: $(FLOW_DIR)/$$(basename $$(@F)).odb
 
@@ -191,3 +205,6 @@ include eco/eco.mk
 
 # Metal-only ECO: the ECO revision with its own ID
 include eco/eco_id.mk
+
+# Low-power derivative, laid out again from synthesis
+include lp/lp.mk

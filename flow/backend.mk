@@ -3,7 +3,7 @@
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
-BACKEND_SETTINGS := flow/backend_settings.tcl flow/settings.tcl $(SDC_FILES) tools/tools.mk
+BACKEND_SETTINGS := flow/backend_settings.tcl flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_BACKEND_SETTINGS) $(SDC_FILES) tools/tools.mk
 handoff_views = $(addprefix $(1)/$(TOP),.lef .v .gds _pins.txt) $(foreach mode,$(HANDOFF_MODES),$(1)/$(TOP)_$(mode).sdc) \
     $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(TOP)_$(corner).lib $(1)/$(TOP)_$(corner).spef)
 
@@ -24,12 +24,12 @@ input_detail_route := $(FLOW_DIR)/global_route.odb
 input_fill := $(FLOW_DIR)/detail_route.odb
 input_eco_fix := $(FLOW_DIR)/fill.odb $(FLOW_DIR)/fill_slow.spef $(FLOW_DIR)/fill_fast.spef
 
-$(addprefix $(STAMPS)/,$(addsuffix .hash,$(BACKEND_STAGES))): $(STAMPS)/%.hash: flow/%.tcl $(BACKEND_SETTINGS) $$(input_$$*) FORCE
+$(addprefix $(STAMPS)/,$(addsuffix .hash,$(BACKEND_STAGES))): $(STAMPS)/%.hash: $$(call stage_script,$$*) $(BACKEND_SETTINGS) $$(input_$$*) FORCE
 	$(update_stamp)
 
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(BACKEND_STAGES))): $(FLOW_DIR)/%.odb: $(STAMPS)/%.hash
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(LAYOUT) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || (tail -20 $(LOGS)/$*.log; exit 1)
+	$(LAYOUT) $(call stage_script,$*) > $(LOGS)/$*.log 2>&1 || (tail -20 $(LOGS)/$*.log; exit 1)
 
 # Parasitics of the filled route, which the ECO stage times against
 $(STAMPS)/extract_fill.hash: flow/extract.tcl $(BACKEND_SETTINGS) $(FLOW_DIR)/fill.odb FORCE

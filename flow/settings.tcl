@@ -136,3 +136,8 @@ proc load_stage {name} {
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
 }
+
+# A derivative's own settings, on top of these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -1,0 +1,1 @@
+# Back-end settings of the low-power derivative, on top of the base's
