@@ -180,6 +180,18 @@ path-excerpts:
 	    done; echo "== $$out"; cat $$out; \
 	done; exit $$status
 
+# Power by class, unit and clock gate from a whole or power-only run of the
+# sign-off command (POWER_RUN) on the layout whose netlist is POWER_NETLIST
+POWER_RUN ?= $(SIGNOFF_OUT)/whole
+POWER_NETLIST ?= $(FLOW_DIR)/final.v
+
+.PHONY: power-table
+
+power-table:
+	python3 scripts/power_table.py $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST) --report $(POWER_RUN)/report.json \
+	    --rst $(POWER_RUN)/power_table.rst --csv $(POWER_RUN)/power_table.csv > /dev/null
+	@cat $(POWER_RUN)/power_table.rst
+
 # The released revisions are held to their rows of runs/signoff.csv, and make
 # signoff records the figures of the ID revision. SIGNOFF_RECORD=--record renews
 # the other two after a change that moves them.
