@@ -113,9 +113,9 @@ check-eq-port: $(EQ_PORT_NETLISTS)
 	    echo "$$netlist: $$(tail -1 $$log)"; \
 	done; exit $$status
 
-# Every ECO revision must leave each supply net's special wiring as the base has it
+# Every later revision must leave each supply net's special wiring as the base has it
 GRID_BASE_DEF ?= $(FLOW_DIR)/final.def
-GRID_FROZEN_DIRS ?= $(ECO_DIR) $(ECO_ID_DIR)
+GRID_FROZEN_DIRS ?= $(ECO_DIR) $(ECO_ID_DIR) $(LP_DIR)
 
 check-grid-frozen: $$(GRID_BASE_DEF) $$(addsuffix /final.def,$$(GRID_FROZEN_DIRS))
 	@status=0; for def in $(addsuffix /final.def,$(GRID_FROZEN_DIRS)); do \
@@ -123,7 +123,7 @@ check-grid-frozen: $$(GRID_BASE_DEF) $$(addsuffix /final.def,$$(GRID_FROZEN_DIRS
 	done; exit $$status
 
 # The final netlist of every revision, for make signoff
-EQ_PORT_FINAL_DIRS ?= $(FLOW_DIR) $(ECO_DIR) $(ECO_ID_DIR)
+EQ_PORT_FINAL_DIRS ?= $(FLOW_DIR) $(ECO_DIR) $(ECO_ID_DIR) $(LP_DIR)
 
 check-eq-port-final:
 	$(MAKE) --no-print-directory check-eq-port EQ_PORT_NETLISTS="$(addsuffix /final.v,$(EQ_PORT_FINAL_DIRS))"
@@ -162,13 +162,16 @@ unit:
 SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iteration check-topmetal2 \
     eco-proof eco-signoff eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration eco-check-topmetal2 \
     eco-id-proof eco-id-signoff eco-id-check-floorplan eco-id-scan-shift eco-id-four-state eco-id-check-iteration \
-    eco-id-check-topmetal2 eco-id-touched check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
+    eco-id-check-topmetal2 eco-id-touched \
+    lp-proof lp-signoff lp-check-floorplan lp-scan-shift lp-four-state lp-check-iteration lp-check-topmetal2 \
+    lp-clock-tree lp-power-table lp-reports \
+    check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 # Worst paths of every whole run: five setup paths of func at the slow corner, the worst hold path of each mode at the fast one
-PATH_EXCERPT_RUNS ?= $(SIGNOFF_OUT)/whole $(ECO_DIR)/signoff $(ECO_ID_DIR)/signoff
+PATH_EXCERPT_RUNS ?= $(SIGNOFF_OUT)/whole $(ECO_DIR)/signoff $(ECO_ID_DIR)/signoff $(LP_DIR)/signoff
 
 path-excerpts:
 	@status=0; for run in $(PATH_EXCERPT_RUNS); do \
@@ -193,10 +196,11 @@ power-table:
 	@cat $(POWER_RUN)/power_table.rst
 
 # The released revisions are held to their rows of runs/signoff.csv, and make
-# signoff records the figures of the ID revision. SIGNOFF_RECORD=--record renews
-# the other two after a change that moves them.
+# signoff records the figures of the low-power derivative (LP_SIGNOFF_RECORD).
+# SIGNOFF_RECORD=--record renews the base and the release 1.0 ECO revision, and
+# ECO_ID_SIGNOFF_RECORD=--record the release 1.1 one, after a change that moves them.
 SIGNOFF_RECORD ?=
-ECO_ID_SIGNOFF_RECORD ?= --record
+ECO_ID_SIGNOFF_RECORD ?=
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole $(SIGNOFF_RECORD)

@@ -56,3 +56,57 @@ lp-route: $(LP_SRC)/patched $(LP_DIR)/pin_source.def
 
 lp-final: $(LP_SRC)/patched $(LP_DIR)/pin_source.def
 	$(LP_MAKE) final $(LP_DIR)/final_slow.spef
+
+# Proof of the final netlist against the derivative's RTL, with the hints of its own synthesis
+lp-proof: $(LP_DIR)/final.v $(LP_SRC)/patched
+	FLOW_DIR=$(LP_DIR) SYNTH_DIR=$(LP_DIR)/synth SYNTH_RTL="$(LP_RTL)" $(EQUIVALENCE) $(LP_DIR)/final.v
+
+# Whole sign-off of the derivative
+LP_SIGNOFF_RECORD ?= --record
+
+lp-signoff: lp-final
+	signoff run signoff/ici_lp.toml --out $(LP_DIR)/signoff $(LP_SIGNOFF_RECORD)
+
+# Own checks. These read what make lp-final left and build nothing. The spare
+# flops sit in the chains, so the chains are traced from the final netlist, and
+# every scan flop must be in one.
+.PHONY: lp-scan-shift lp-check-floorplan lp-clock-tree lp-checks
+
+lp-scan-shift:
+	python3 scripts/scan_shift/run.py --netlist $(LP_DIR)/final.v --build $(CHECKS_DIR)/lp_scan_shift \
+	    --simulator "$(CHECK_GATE_SIMULATION)"
+
+# Floorplan and scan settings on the placed DEF, the routed outline and layers on the final DEF
+lp-check-floorplan:
+	@mkdir -p $(CHECKS_DIR)
+	status=0; \
+	FLOW_DIR=$(LP_DIR) FLOW_SETTINGS=$(LP_SETTINGS) $(LAYOUT) scripts/check_floorplan.tcl > $(CHECKS_DIR)/lp_check_floorplan_placed.log 2>&1 || status=1; \
+	grep -E '^(check|FAIL|PASS)' $(CHECKS_DIR)/lp_check_floorplan_placed.log; \
+	FLOW_DIR=$(LP_DIR) FLOW_SETTINGS=$(LP_SETTINGS) CHECK_DEF=$(LP_DIR)/final.def CHECK_ROUTED=1 $(LAYOUT) scripts/check_floorplan.tcl \
+	    > $(CHECKS_DIR)/lp_check_floorplan.log 2>&1 || status=1; \
+	grep -E '^(check|FAIL|PASS)' $(CHECKS_DIR)/lp_check_floorplan.log; exit $$status
+
+# Insertion delay, skew and tree cells of the derivative against release 1.1, one session a corner
+LP_CLOCK_TREE_DIRS ?= $(ECO_ID_DIR) $(LP_DIR)
+
+lp-clock-tree:
+	@status=0; for dir in $(LP_CLOCK_TREE_DIRS); do for corner in slow fast; do \
+	    FLOW_DIR=$$dir TREE_CORNER=$$corner $(LAYOUT) flow/report_clock_tree.tcl > $$dir/logs/report_clock_tree_$$corner.log 2>&1 || \
+	        { tail -5 $$dir/logs/report_clock_tree_$$corner.log; status=1; }; \
+	    echo "== $$dir, $$corner"; cat $$dir/reports/clock_tree_$$corner.txt || status=1; \
+	done; done; exit $$status
+
+# Power by class, unit and gate of the derivative's whole run
+lp-power-table:
+	$(MAKE) --no-print-directory power-table POWER_RUN=$(LP_DIR)/signoff POWER_NETLIST=$(LP_DIR)/final.v
+
+# Worst paths, cell accounting and hold cells of the derivative's layout
+lp-reports: $(LP_SRC)/patched $(LP_DIR)/pin_source.def
+	$(LP_MAKE) reports
+
+# Hand-off views of the fourth revision
+LP_HANDOFF_DIR := $(LP_DIR)/handoff
+
+$(eval $(call handoff_rules,$(LP_DIR),$(LP_HANDOFF_DIR),$(LP_DIR)/stamps))
+
+handoff: $(call handoff_views,$(LP_HANDOFF_DIR))

@@ -1,4 +1,4 @@
-# Spare cells in every unit's region, with both tie levels and spare scan flops
+# Spare cells in every unit's region, with both tie levels and spare scan flops on the chains
 source flow/settings.tcl
 load_stage scan_stitch
 
@@ -269,9 +269,52 @@ proc tie_net {group level} {
     lindex $tie_state($group,$level) 0
 }
 
+# Chain splicing
+# A spare flop joins the scan chain of the nearest flop on its clock net, between that flop and
+# the next, so that the block stays full scan and a change that uses the flop keeps its chain.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set spliced {}
+
+proc splice_chain {flop clock_net point} {
+    lassign $point x y
+    set best ""
+    set best_distance Inf
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ne "CLK" || $inst eq $flop || [dict exists $::spliced [$inst getName]]} continue
+        set q [$inst findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+        set next ""
+        foreach load [[$q getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "SCD"} { set next $load }
+        }
+        if {$next eq ""} continue
+        lassign [$inst getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+            set best [list $inst $next]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "spare flop [$flop getName]: no chain link on [$clock_net getName]"
+    }
+    lassign $best previous next
+    set block [ord::get_db_block]
+    set link [odb::dbNet_create $block [$flop getName]_scan]
+    [$flop findITerm SCD] connect [[$previous findITerm Q] getNet]
+    $next disconnect
+    $next connect $link
+    [$flop findITerm Q] connect $link
+    dict set ::spliced [$previous getName] 1
+    dict set ::spliced [$flop getName] 1
+    puts [format "spare flop %s: chain after %s, %.1f um away" [$flop getName] [$previous getName] \
+        [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+}
+
 # Spare gates and flops
 # Gates of a kind alternate between the two levels, all inputs of a gate on one tie. Flops hold
-# data, scan data and scan enable low and reset high, with Q left open.
+# data low and reset high, and shift on scan_en in their chain.
 set spare_fixed {}
 set spare_counts {}
 dict for {group entry} $spare_points {
@@ -294,10 +337,12 @@ dict for {group entry} $spare_points {
     set clock_net [$block findNet [dict get $spare_clocks $unit]]
     for {set k 0} {$k < $spare_flops} {incr k} {
         set flop [odb::dbInst_create $block $flop_master spare_${group}_flop_$k]
-        foreach pin {D SCD SCE} { [$flop findITerm $pin] connect [tie_net $group low] }
+        [$flop findITerm D] connect [tie_net $group low]
         [$flop findITerm RESET_B] connect [tie_net $group high]
         [$flop findITerm CLK] connect $clock_net
+        [$flop findITerm SCE] connect $scan_enable
         place_spare $flop $group
+        splice_chain $flop $clock_net [dict get $entry point]
         dict incr spare_counts $group,flop
     }
     foreach level {low high} {

@@ -57,6 +57,13 @@ ECO_BOTH_CHECKS := $(addprefix eco-,$(addsuffix -both,$(ECO_CHECKS)))
 
 # ID revision: a metal-only change on the release 1.0 ECO database, so its chains
 # must be exactly those of its start
+# Low-power derivative: the threshold and the ID of its own, on its own layout
+LP_CHECKS := lp-four-state lp-check-iteration lp-check-topmetal2
+.PHONY: $(LP_CHECKS)
+$(LP_CHECKS): ECO_REVISION_DIR = $(LP_DIR)
+$(LP_CHECKS): ECO_DESIGN = $(LP_DESIGN)
+$(LP_CHECKS): ECO_IDENTIFIER = 49434903
+
 $(ECO_ID_CHECKS): ECO_REVISION_DIR = $(ECO_ID_DIR)
 $(ECO_ID_CHECKS): ECO_DESIGN = $(ECO_ID_DESIGN)
 $(ECO_ID_CHECKS): ECO_START_NETLIST = $(ECO_DIR)/final.v
@@ -79,13 +86,13 @@ eco-scan-shift eco-id-scan-shift:
 # THRESHOLD (0x01C) must read 0 after reset, and ID (0x000) the revision's own value
 ECO_RESET_REGISTERS ?= 01C=0 000=$(ECO_IDENTIFIER)
 
-eco-four-state eco-id-four-state:
+eco-four-state eco-id-four-state lp-four-state:
 	python3 scripts/four_state/run.py --design $(ECO_DESIGN) --build $(ECO_CHECKS_OUT)_four_state \
 	    $(addprefix --replace ,$(ECO_FOUR_STATE_REPLACE)) $(addprefix --register ,$(ECO_RESET_REGISTERS)) \
 	    --simulator "$(CHECK_SIMULATION)"
 
 # Once with the cases' own THRESHOLD of 0, once with the threshold cases in both runs
-eco-check-iteration eco-id-check-iteration:
+eco-check-iteration eco-id-check-iteration lp-check-iteration:
 	status=0; \
 	python3 scripts/check_iteration.py --design $(ECO_DESIGN) --build $(ECO_CHECKS_OUT)_iteration \
 	    $(if $(ECO_ITERATION_LOGS),$(addprefix --log ,$(ECO_ITERATION_LOGS)),--simulator "$(CHECK_SIMULATION)") || status=1; \
@@ -95,7 +102,7 @@ eco-check-iteration eco-id-check-iteration:
 	exit $$status
 
 # The GDS is merged from the DEF in a step of its own, so an older one is stale
-eco-check-topmetal2 eco-id-check-topmetal2:
+eco-check-topmetal2 eco-id-check-topmetal2 lp-check-topmetal2:
 	@test $(ECO_GDS) -nt $(ECO_DEF) || \
 	    { echo "check topmetal2: $(ECO_GDS) is missing or older than $(ECO_DEF)"; echo "FAIL: check topmetal2"; exit 1; }
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(ECO_GDS)
