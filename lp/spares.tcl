@@ -27,6 +27,9 @@ set spare_groups {
 # from any of them.
 set spare_tie_fanout 6
 set spare_window 100.0
+# A unit whose cells crowd into the macro pin bands gets its group at the nearest open place
+# within this distance of their median.
+set spare_reach 300.0
 set spare_room 2.0
 
 set block [ord::get_db_block]
@@ -104,6 +107,26 @@ dict for {label group} $spare_groups {
 }
 
 # Clock net of each unit's registers
+# Spare flops take a unit gate's clock or a clock that never stops, never the clock behind a
+# gate that serves some registers only, since a change that uses them needs its own enable.
+set spare_flop_gates {u_buffers_gate.u_gate u_derivative_gate.u_gate u_transform_gate.u_gate u_subtract_gate.u_gate u_output_gate.u_gate}
+
+proc gate_driving {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_root {net} {
+    while {[set gate [gate_driving $net]] ne ""} {
+        set net [[$gate findITerm CLK] getNet]
+    }
+    return [$net getName]
+}
+
 set spare_clocks {}
 dict for {label registers} $clock_cells {
     set counts {}
@@ -116,8 +139,12 @@ dict for {label registers} $clock_cells {
         error "spare group $label: no register with a clock net"
     }
     set counts [lsort -stride 2 -index 1 -integer -decreasing $counts]
-    dict set spare_clocks $label [lindex $counts 0]
-    puts "spare group $label: clock net [lindex $counts 0] on [lindex $counts 1] of [llength $registers] cells"
+    set net [$block findNet [lindex $counts 0]]
+    while {[set gate [gate_driving $net]] ne "" && [$gate getName] ni $spare_flop_gates} {
+        set net [[$gate findITerm CLK] getNet]
+    }
+    dict set spare_clocks $label [$net getName]
+    puts "spare group $label: clock net [$net getName], from [lindex $counts 0] on [lindex $counts 1] of [llength $registers] cells"
 }
 
 # Split of a large unit
@@ -198,8 +225,8 @@ dict for {label group} $spare_groups {
                 set best_distance $distance
             }
         }
-        if {$best eq "" || $best_distance > $spare_window * $dbu} {
-            error "spare group $name: no open place within $spare_window um of its median"
+        if {$best eq "" || $best_distance > $spare_reach * $dbu} {
+            error "spare group $name: no open place within $spare_reach um of its median"
         }
         dict set spare_points $name [dict create point $best unit $label shift [expr {$best_distance / $dbu}]]
     }
@@ -270,16 +297,28 @@ proc tie_net {group level} {
 }
 
 # Chain splicing
-# A spare flop joins the scan chain of the nearest flop on its clock net, between that flop and
-# the next, so that the block stays full scan and a change that uses the flop keeps its chain.
+# A spare flop joins the scan chain of the nearest flop on the same clock port, between that
+# flop and the next, so that the block stays full scan and a change that uses the flop keeps its chain.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set spliced {}
+
+# Clock nets by the port they come from, through the gates
+set root_nets {}
+foreach net [$block getNets] {
+    if {[$net getName] in {clk pclk} || [gate_driving $net] ne ""} {
+        dict lappend root_nets [clock_root $net] $net
+    }
+}
 
 proc splice_chain {flop clock_net point} {
     lassign $point x y
     set best ""
     set best_distance Inf
-    foreach iterm [$clock_net getITerms] {
+    set root [clock_root $clock_net]
+    if {![dict exists $::root_nets $root]} {
+        error "spare flop [$flop getName]: no clock net under $root"
+    }
+    foreach iterm [concat {*}[lmap net [dict get $::root_nets $root] { $net getITerms }]] {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] ne "CLK" || $inst eq $flop || [dict exists $::spliced [$inst getName]]} continue
         set q [$inst findITerm Q]
@@ -297,7 +336,7 @@ proc splice_chain {flop clock_net point} {
         }
     }
     if {$best eq ""} {
-        error "spare flop [$flop getName]: no chain link on [$clock_net getName]"
+        error "spare flop [$flop getName]: no chain link on the clock of $root"
     }
     lassign $best previous next
     set block [ord::get_db_block]
