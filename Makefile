@@ -163,7 +163,7 @@ SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iterati
     eco-proof eco-signoff eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration eco-check-topmetal2 \
     eco-id-proof eco-id-signoff eco-id-check-floorplan eco-id-scan-shift eco-id-four-state eco-id-check-iteration \
     eco-id-check-topmetal2 eco-id-touched \
-    lp-proof lp-signoff lp-check-floorplan lp-scan-shift lp-four-state lp-check-iteration lp-check-topmetal2 \
+    lp-proof lp-gate-proof lp-signoff lp-check-floorplan lp-scan-shift lp-four-state lp-check-iteration lp-check-topmetal2 \
     lp-clock-tree lp-power-table lp-reports \
     check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
 

@@ -8,7 +8,8 @@ run that covers it. Rows R1 to B5 come from the first review of the plan,
 rows C1 to C5 from a second one. Rows D1 to D7 come from a review of the
 signed-off implementation (RTL, constraints, sign-off configurations, flow
 and run records). Rows M1 to M5 come from a review of the plan for the
-metal-only ID change of release 1.1.
+metal-only ID change of release 1.1, and rows P1 to P5 from a review of the
+plan for the low-power derivative of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,49 @@ metal-only ID change of release 1.1.
      - the testbench reads 0x01C in each revision (run ``control`` on the
        base, run ``threshold`` on both ECO revisions) and checks ID after
        reset
+   * - P1
+     - The base's pin stage places pins by its macro regions and the
+       netlist, so a new netlist can land on other slots, and the frozen
+       ``pins`` and ``pin_order`` items fail only hours later at sign-off.
+     - high
+     - The derivative's pin stage (``lp/pins.tcl``) takes every signal pin,
+       with its layer and box, from the release 1.1 final DEF. A check
+       right after the stage compares the pins and the macro places with
+       that DEF, and the grid stage waits for it.
+     - ``build/lp/reports/pins_check.txt``; frozen ``pins`` and
+       ``pin_order`` in the whole run of ``signoff/ici_lp.toml``
+   * - P2
+     - The TopMetal1 straps follow the macros, since the strap offset
+       comes from a twiddle table's supply band. A moved macro moves the
+       straps and TopVia1, so the block's supply pins change under the
+       chip's grid.
+     - high
+     - The twelve macros stay where release 1.1 has them, and the grid
+       script is the base's. The pin check also compares the macro places.
+     - frozen layer ``TopMetal1`` in the whole run; ``make
+       check-grid-frozen`` on the derivative
+   * - P3
+     - The flow's own power report has no workload activity and runs every
+       clock free, so a new gate shows only its own cost and good changes
+       are dropped.
+     - high
+     - Gating and tree changes are judged by the sign-off command's power
+       check on a routed trial layout (``--only power``, own output), which
+       simulates the workload on the netlist. The run record names the
+       source of each figure.
+     - ``runs/08_low_power.rst``
+   * - P4
+     - The patched benches add ``+cases=...`` to every run, so a workload
+       run named ``test=workload`` alone would match no run.
+     - medium
+     - The power check's default pick, the first run whose name holds
+       ``workload``, which is the first run of ``designs/ici_lp.json``. The
+       record names the run that the check used.
+     - the power item of the whole run's report
+   * - P5
+     - A power goal that stays missed and is listed as pending gives SIGNOFF
+       OPEN, and the release run fails on it.
+     - medium
+     - The release record states the result as it is, and the README says
+       whether the derivative is signed off on power.
+     - ``runs/08_low_power.rst``

@@ -2,7 +2,9 @@
 
 LP_DIR ?= build/lp
 LP_SRC := $(LP_DIR)/src
-LP_PATCH ?= lp/lp.patch
+LP_ID_PATCH ?= lp/id.patch
+LP_PATCH ?= lp/power.patch
+LP_REFERENCE := $(LP_DIR)/reference
 LP_NEW_RTL ?=
 LP_RTL := $(addprefix $(LP_SRC)/,$(RTL) $(LP_NEW_RTL))
 LP_DESIGN := designs/ici_lp.json
@@ -19,18 +21,22 @@ LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_DIR) RTL="$(LP_RTL)" PNR_TH
     FLOW_STAGE_DIR=$(LP_STAGE_DIR) FLOW_SETTINGS=$(LP_SETTINGS) FLOW_BACKEND_SETTINGS=$(LP_BACKEND_SETTINGS) \
     PIN_SOURCE_DEF=$(LP_DIR)/pin_source.def
 
-.PHONY: lp-rtl lp-synth lp-place lp-cts lp-route lp-final lp-proof lp-signoff lp-power-table
+.PHONY: lp-rtl lp-synth lp-place lp-cts lp-route lp-final lp-proof lp-gate-proof lp-signoff lp-power-table
 
 lp-rtl: $(LP_SRC)/patched
 
-# A copy of its own: the threshold patch, the ID patch, then the derivative's patch
-$(LP_SRC)/patched: $(ECO_PATCH) $(ECO_ID_PATCH) $(LP_PATCH) $(RTL) $(wildcard tb/*.sv model/*.py tests/cases/*/*.hex tests/unit/*/*)
-	rm -rf $(LP_SRC)
+# A copy of its own: the threshold patch and the release 1.1 ID patch, then the
+# derivative's ID and its power changes. The reference stops before the power
+# changes, so that a proof can hold the derivative to it.
+$(LP_SRC)/patched: $(ECO_PATCH) $(ECO_ID_PATCH) $(LP_ID_PATCH) $(LP_PATCH) $(RTL) $(wildcard tb/*.sv model/*.py tests/cases/*/*.hex tests/unit/*/*)
+	rm -rf $(LP_SRC) $(LP_REFERENCE)
 	mkdir -p $(LP_SRC)
 	cp -r $(ECO_TREES) $(LP_SRC)/
 	rm -rf $(LP_SRC)/model/__pycache__
 	patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
 	patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_ID_PATCH)
+	patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(LP_ID_PATCH)
+	cp -r $(LP_SRC) $(LP_REFERENCE)
 	patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --quiet < $(LP_PATCH)
 	python3 $(LP_SRC)/model/gen_cases.py > $(LP_DIR)/cases.log
 	python3 $(LP_SRC)/model/gen_cases.py --check >> $(LP_DIR)/cases.log
@@ -60,6 +66,12 @@ lp-final: $(LP_SRC)/patched $(LP_DIR)/pin_source.def
 # Proof of the final netlist against the derivative's RTL, with the hints of its own synthesis
 lp-proof: $(LP_DIR)/final.v $(LP_SRC)/patched
 	FLOW_DIR=$(LP_DIR) SYNTH_DIR=$(LP_DIR)/synth SYNTH_RTL="$(LP_RTL)" $(EQUIVALENCE) $(LP_DIR)/final.v
+
+# Proof that the new clock gates change nothing: the derivative's synthesized
+# netlist against the RTL without its power changes
+lp-gate-proof: $(LP_DIR)/synth.v $(LP_SRC)/patched
+	FLOW_DIR=$(LP_DIR)/gate_proof SYNTH_DIR=$(LP_DIR)/synth SYNTH_RTL="$(addprefix $(LP_REFERENCE)/,$(RTL))" \
+	    $(EQUIVALENCE) $(LP_DIR)/synth.v
 
 # Whole sign-off of the derivative
 LP_SIGNOFF_RECORD ?= --record
