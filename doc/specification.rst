@@ -532,8 +532,90 @@ with its pipeline drain:
    * - output
      - any output word, 8K included, and while the FIFO holds words
 
-The equalizer input, the sequencer and the clk-domain registers are on
-ungated leaves, so a register written through the handshake always lands.
+In the base and the ECO revisions the equalizer input, the sequencer and the
+clk-domain registers are on ungated leaves, so a register written through
+the handshake always lands.
+
+The low-power derivative (release 2.0) adds 16 gates below the unit level,
+on registers that load in few cycles. Each is an ``ici_clock_gate`` in the
+module that owns the registers, with the test enable on ``scan_en``, and
+each enable is open in every cycle in which a register behind it loads, and
+while the module's reset is asserted. The reset term is there because the
+registers behind a closed gate would otherwise take their reset values only
+at the first open edge. The equalizer's capture flops (``data_q``,
+``valid_q``), ``ready_q``, the synchronizers and the reset synchronizers stay
+on clocks that never stop, so requirement 4 and every crossing are as in
+release 1.1. Register names are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - bits
+     - open for
+   * - ``u_eq_in.u_entry0_gate``, ``u_entry1_gate``, ``u_entry2_gate``
+     - one skid entry and its last flag each
+     - 63 each
+     - a transfer into that entry (``transfer_q`` with ``write_pointer`` at
+       its index)
+   * - ``u_eq_in.u_transfer_gate``
+     - ``write_pointer``, ``carrier``
+     - 15
+     - a transfer
+   * - ``u_sequencer.u_state_gate``
+     - buffer states, ``state``, buffer pointers, ``sending``
+     - 36
+     - a buffer freed, the first or last carrier at the port, the last
+       carrier written, a release while the newest symbol is held, the start
+       and end of each pass, the start of sending and the last output read
+   * - ``u_sequencer.u_arrival_gate``
+     - ``write_buffer``, ``write_carrier``
+     - 14
+     - an arrival write
+   * - ``u_sequencer.u_idle_gate``
+     - ``idle_count[19:4]``
+     - 16
+     - a port transfer (clear), or a carry out of ``idle_count[3:0]`` while
+       counting
+   * - ``u_sequencer.u_iteration_gate``
+     - ``iteration_count[15:4]``
+     - 12
+     - the start of an iteration (clear), or a carry out of
+       ``iteration_count[3:0]``
+   * - ``u_sequencer.u_status_gate``
+     - ``iteration_length``, ``sent_count``, ``cancelled_count``
+     - 48
+     - the end of an iteration, the last output read, the last 8K carrier
+   * - ``u_sequencer.u_drain_gate``
+     - the five drain counters
+     - 15
+     - a change of any drain count
+   * - ``u_control.u_register_gate``
+     - CONTROL fields, IDLE_LIMIT, THRESHOLD, twiddle write registers, the
+       response payload (``data_q``, ``error_q``)
+     - 119
+     - a handshake access, or the start of a memory test
+   * - ``u_mbist.u_state_gate``
+     - ``running_q``, ``refused_q``, ``done_q``, ``fail_q``, ``result_q``
+     - 16
+     - a rising edge of ``bist_start``, or a test running
+   * - ``u_mbist.u_buffer_march.u_march_gate``, ``u_work_march``,
+       ``u_twiddle_march``
+     - the state and BIST pin registers of each March generator
+     - 26, 29, 24
+     - start or abort, a test in progress, or pin registers not yet at rest
+   * - ``u_registers.u_access_gate`` (``pclk``)
+     - ``read_data_q``, ``write_q``, ``address_q``, ``data_q``
+     - 75
+     - ``apb_psel``, a waiting access or an open request
+
+Two checks show that no enable is too narrow. Every gate has an assertion in
+the RTL that fires when the gate is closed while a register behind it would
+take a new value. And the derivative's synthesized netlist is proved equal,
+from reset, to the RTL of release 1.1 with the derivative's ID (``make
+lp-gate-proof``). On the 4K workload the gates are open in 0.1% (status,
+memory test) to 13% (idle count) of the cycles.
 
 Clocks, resets and test
 -----------------------
