@@ -2,14 +2,18 @@ Integration notes
 =================
 
 Ottrelite-ICI is delivered as a hard block for the top level of the
-demodulator, in three revisions with the same outline, pins and supply pins.
+demodulator, in four revisions with the same outline, pins and supply pins.
 The base revision is the frozen design. The ECO revision of release 1.0 adds
 the CSI threshold of ``eco.rst`` and is built on the routed base. The base
 and an ECO revision are both delivered because the ECO waits for the field
 trial, so the top level should be able to take either. The ECO revision of
 release 1.1 is the release 1.0 ECO revision with its own ID, changed in
-metal only. This page lists what the top level has to do for the block to
-work as specified.
+metal only. The low-power derivative of release 2.0 has the function of the
+release 1.1 revision with its own ID, and is laid out again from synthesis
+with clock gates on the registers that load rarely, for the next tapeout. It
+drops in for release 1.1: outline, signal pins, pin order, ports and the
+TopMetal1 supply straps are the same. This page lists what the top level has
+to do for the block to work as specified.
 
 Revisions
 ---------
@@ -21,44 +25,59 @@ Revisions
      - base
      - ECO, release 1.0
      - ECO, release 1.1
+     - low-power derivative, release 2.0
    * - source
      - RTL in ``rtl/``
      - ``eco/threshold.patch`` on a copy of the RTL in ``build/eco/src/``
      - ``eco/threshold.patch``, then ``eco/id.patch``, on a copy of its own
        in ``build/eco_id/src/``
+     - as release 1.1, then ``lp/id.patch`` and ``lp/power.patch``, in
+       ``build/lp/src/``
    * - layout
      - the scripts in ``flow/``, built in ``build/flow/``
      - ``eco/eco_layout.tcl`` on the routed base, built in ``build/eco/``
      - ``eco/eco_id_layout.tcl`` on ``build/eco/final.odb``, which it reads
        and never writes, built in ``build/eco_id/``
+     - the scripts in ``flow/`` from synthesis, with those of ``lp/``, built
+       in ``build/lp/``
    * - hand-off views
      - ``build/flow/handoff/``
      - ``build/eco/handoff/``
      - ``build/eco_id/handoff/``
+     - ``build/lp/handoff/``
    * - sign-off configuration
      - ``signoff/ici.toml`` (SIGNOFF PASS in runs 05 and 06)
      - ``signoff/ici_eco.toml`` (SIGNOFF PASS in runs 05 and 06)
      - ``signoff/ici_eco_id.toml`` (``runs/07_id_eco.rst``)
+     - ``signoff/ici_lp.toml`` (``runs/08_low_power.rst``)
    * - offset 0x01C
      - not a register, any access completes with PSLVERR
      - THRESHOLD, RW, reset 0, [7:0] CSI threshold (unsigned)
+     - THRESHOLD, as release 1.0
      - THRESHOLD, as release 1.0
    * - ID at 0x000
      - 0x49434901
      - 0x49434901
      - 0x49434902
+     - 0x49434903
    * - cells
      -
      - 169 added to the base (159 gates and 10 flops), none moved
      - those of the ECO revision of release 1.0, in the same places
+     - a layout of its own, with the twelve macros where release 1.1 has
+       them
 
-The ports, pins, pin order and outline are the same in all three revisions.
+The ports, pins, pin order and outline are the same in all four revisions.
 ``make check-handoff`` compares the views of both ECO revisions with those
 of the base, and the frozen check of each ECO revision holds them, with the
 TopMetal1 grid, to its start (the base for release 1.0, the release 1.0 ECO
 revision for release 1.1). The figures of the base and the release 1.0 ECO
 revision on this page come from run 05, and those of the release 1.1
-revision are in ``runs/07_id_eco.rst``.
+revision are in ``runs/07_id_eco.rst``. The frozen check of the low-power
+derivative starts at the release 1.1 DEF and holds its pins, pin order,
+outline, ports and TopMetal1 to it, and its grid equals the base's on every
+layer (``make check-grid-frozen``). Its figures are in
+``runs/08_low_power.rst``.
 
 Software tells the revisions apart by ID and, where ID is 0x49434901, by an
 access to 0x01C, as ``interface.rst`` gives under ID.

@@ -265,9 +265,9 @@ PSLVERR, read 0 and change nothing.
 ID
 ~~
 
-The block is delivered in three revisions. The two ECO revisions add the
-THRESHOLD register at 0x01C (``eco.rst``), and the base answers an access to
-that offset as to any other unlisted one.
+The block is delivered in four revisions. The two ECO revisions and the
+low-power derivative add the THRESHOLD register at 0x01C (``eco.rst``), and
+the base answers an access to that offset as to any other unlisted one.
 
 .. list-table::
    :header-rows: 1
@@ -288,10 +288,16 @@ that offset as to any other unlisted one.
      - 1.1
      - 0x49434902
      - THRESHOLD
+   * - low-power derivative
+     - 2.0
+     - 0x49434903
+     - THRESHOLD
 
-Software tells the three apart by reading ID and, where ID is 0x49434901,
+Software tells the four apart by reading ID and, where ID is 0x49434901,
 by reading 0x01C:
 
+- 0x49434903: the low-power derivative of release 2.0. Every register and
+  port behaves as in the ECO revision of release 1.1.
 - 0x49434902: the ECO revision of release 1.1.
 - 0x49434901 and an access to 0x01C that completes without PSLVERR: the ECO
   revision of release 1.0.
