@@ -69,12 +69,12 @@ lp-final: $(LP_SRC)/patched $(LP_DIR)/pin_source.def
 	$(LP_MAKE) final $(LP_DIR)/final_slow.spef
 
 # Proof of the final netlist against the derivative's RTL, with the hints of its own synthesis
-lp-proof: $(LP_DIR)/final.v $(LP_SRC)/patched
+lp-proof: lp-final
 	FLOW_DIR=$(LP_DIR) SYNTH_DIR=$(LP_DIR)/synth SYNTH_RTL="$(LP_RTL)" $(EQUIVALENCE) $(LP_DIR)/final.v
 
 # Proof that the new clock gates change nothing: the derivative's synthesized
 # netlist against the RTL without its power changes
-lp-gate-proof: $(LP_DIR)/synth.v $(LP_SRC)/patched
+lp-gate-proof: lp-synth
 	FLOW_DIR=$(LP_DIR)/gate_proof SYNTH_DIR=$(LP_DIR)/synth SYNTH_RTL="$(addprefix $(LP_REFERENCE)/,$(RTL))" \
 	    $(EQUIVALENCE) $(LP_DIR)/synth.v
 
