@@ -206,7 +206,8 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole $(SIGNOFF_RECORD)
 
 # Continuous integration: every step runs, and the count of failures decides
-CI_STEPS ?= cases-check unit bench mutants coverage ci-flow equivalence early check-eq-port check-floorplan scan-shift four-state check-iteration
+CI_STEPS ?= cases-check unit bench mutants coverage ci-flow equivalence early check-eq-port check-floorplan scan-shift four-state check-iteration \
+    lp-bench lp-gate-proof
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

@@ -26,7 +26,7 @@ LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_DIR) RTL="$(LP_RTL)" PNR_TH
 # release 1.1 revision's rules with the derivative's database as their base.
 ifndef LP_SUBMAKE
 
-.PHONY: lp-rtl lp-synth lp-place lp-cts lp-route lp-final lp-proof lp-gate-proof lp-signoff lp-power-table
+.PHONY: lp-rtl lp-synth lp-place lp-cts lp-route lp-final lp-proof lp-gate-proof lp-bench lp-signoff lp-power-table
 
 lp-rtl: $(LP_SRC)/patched
 
@@ -77,6 +77,10 @@ lp-proof: lp-final
 lp-gate-proof: lp-synth
 	FLOW_DIR=$(LP_DIR)/gate_proof SYNTH_DIR=$(LP_DIR)/synth SYNTH_RTL="$(addprefix $(LP_REFERENCE)/,$(RTL))" \
 	    $(EQUIVALENCE) $(LP_DIR)/synth.v
+
+# The locked testbench on the derivative's RTL, with its gate assertions on
+lp-bench: lp-rtl
+	signoff run signoff/ici_lp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lp_bench
 
 # Whole sign-off of the derivative
 LP_SIGNOFF_RECORD ?= --record
