@@ -199,7 +199,7 @@ Ports and timing
 
 The views assume the budgets that the neighbours were given, with the driver
 of each input and the load of each output below. All minimum delays are 0,
-and all three revisions have the same budgets.
+and all four revisions have the same budgets.
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +286,8 @@ with 10 um between the VDD and the VSS strap of a pair. TopMetal2 is left
 free for the chip grid, which joins the straps through TopVia2 where it
 crosses them.
 
-On the 4K workload the block draws 21.8 mW (run 05), and the release 1.0 ECO
-revision 21.9 mW. The static drop inside the block in run 05 is 0.068%
+On the 4K workload the block draws 21.8 mW (run 05), the release 1.0 ECO
+revision 21.9 mW, and the low-power derivative 19.2 mW (run 08). The static drop inside the block in run 05 is 0.068%
 (0.82 mV) on VSS and 0.049% (0.59 mV) on VDD, with ideal supplies at all 43
 TopMetal1 pins of each rail. The 3% budget covers that drop and the drop of
 the chip grid to the pins together, so the chip may use the rest of it. This
@@ -371,41 +371,53 @@ and has the chains of the release 1.0 ECO revision.
      - clock
      - base (flops)
      - ECO, release 1.0 (flops)
+     - derivative (flops)
    * - 0
      - ``clk``
      - 996
      - 996
+     - 999
    * - 1
      - ``clk``
      - 996
      - 996
+     - 1,001
    * - 2
      - ``clk``
      - 996
      - 998
+     - 999
    * - 3
      - ``clk``
      - 996
      - 1,004
+     - 999
    * - 4
      - ``clk``
      - 996
      - 996
+     - 1,001
    * - 5
      - ``clk``
      - 996
      - 996
+     - 1,003
    * - 6
      - ``clk``
+     - 996
      - 996
      - 996
    * - 7
      - ``pclk``
      - 87
      - 87
+     - 89
 
 The lengths are those of run 05, traced in the final netlists by the scan
-shift checks. The ECO adds two flops to chain 2 and eight to chain 3.
+shift checks. The ECO adds two flops to chain 2 and eight to chain 3. The
+derivative's chains are stitched anew by placement (run 08), and they hold
+its 22 spare flops, two in each spare group, so that a metal-only change
+that uses one keeps the block full scan.
 
 To shift, the tester sets ``scan_mode`` and ``scan_en`` high and runs ``clk``
 and ``pclk`` at 25 MHz (40 ns). Chains 0 to 6 shift on ``clk`` and chain 7 on

@@ -800,3 +800,13 @@ implementation, the spare gates for an ECO included.
 
 Synthesis gave 3,239 buffers, 168 inverters and 8 tie cells that the layout
 took out again, so 51,294 - 3,415 + 14,660 = 62,539.
+
+The low-power derivative synthesizes to 51,220 cells, of which 7,065
+registers, and places 62,842. Its spare stage (``lp/spares.tcl``) adds a
+group in each unit's region and beside the register file, 11 groups in all
+with three in the transform engine. Each group has 22 gates (nand2, nor2 and
+inv four each, mux2, a21oi, o21ai, and2 and xor2 two each), half on a
+low tie and half on a high tie, its own tie cells with at most six loads,
+and two spare scan flops in the scan chains. The spare flops of a gated unit
+are on the unit gate's clock, those of the other units on ``clk`` or
+``pclk``. In all that is 242 gates, 110 tie cells and 22 flops.

@@ -229,3 +229,58 @@ write into a scratch folder.
 The antenna stop (a violation left after rerouting with metal bridges) was
 not seen to fail, because no changed net broke an antenna rule and no bad
 input for it was built.
+
+Checks of the low-power derivative
+----------------------------------
+
+Each check that the derivative added was run once on a bad input, by hand,
+from scratch copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/check_pins.py --macros`` (after the derivative's pin stage)
+     - copies of the release 1.1 DEF with ``eq_valid`` moved by 1 nm, with
+       ``eq_valid`` made an output, and with ``u_work0``'s macro moved
+     - ``eq_valid: place ...``, ``eq_valid: direction ['OUTPUT'] against
+       ['INPUT']`` and ``macro u_transform.u_work0.u_sram: ...``, each
+       ``FAIL: 1 differences``, exit 1
+   * - ``scripts/power_table.py``
+     - a power table with an unparsable figure, one without the leakage
+       column, one with a renamed and one with a dropped instance, a netlist
+       whose register clock is driven by a flop, a table whose total
+       disagrees with its parts, and a report whose power_mw disagrees
+     - ``power is not a number``, ``column missing: leakage_w``, ``1
+       instance in the power table but not in the netlist``, ``1 instance in
+       the netlist but not in the power table``, ``clock of ... cannot be
+       traced``, ``totals disagree`` twice, each exit 1
+   * - gate assertions in ``lp/power.patch``
+     - 18 copies of the RTL, each with one enable term of a new gate removed
+       or wrong
+     - each fails a testbench run on its gate's assertion (all 22 assertion
+       statements fired), six of them with the bench's own checks passing
+   * - ``make lp-gate-proof``
+     - a copy whose ``u_eq_in.u_entry0_gate`` opens only on even carriers,
+       synthesized and proved against the RTL without the power changes
+     - ``NOT-EQUIVALENT (exit 1)``, a difference at ``dm_data[0]``
+   * - ``lp/spares.tcl``
+     - a unit pattern that matches no cell, a unit without a clocked
+       register, and a room factor of 1,000
+     - ``no placed cells match``, ``no register with a clock net`` and
+       ``4074 um2 free ... group needs 399``, each exit 1 with no database
+       written
+   * - ``make lp-scan-shift`` (chains traced from the final netlist, every
+       scan flop in a chain)
+     - a copy of the derivative's final netlist whose spare flop
+       ``spare_u_eq_in_flop_0`` takes its scan data from a tie cell, which
+       cuts its chain
+     - ``chain 0 ends after 570 flops on no port``, ``6658 of 7087 scan
+       flops of the netlist are in chains``, the simulation fails, FAIL,
+       exit 1
+
+The spare stage's error for a group with no open place within reach was
+seen once on a real input (the transform's east part at 100 um) before the
+reach became 300 um.
