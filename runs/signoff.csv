@@ -51,3 +51,18 @@ ici_eco_id,setup_slack_ns,1.81004
 ici_eco_id,synth_cells,50979
 ici_eco_id,timed_endpoints,45743
 ici_eco_id,wire_length_um,4.33847e+06
+ici_lp,bench_iter_cycles_2k,14188
+ici_lp,bench_iter_cycles_4k,30266
+ici_lp,cell_area_um2,961383
+ici_lp,core_area_um2,9.45838e+06
+ici_lp,die_area_um2,9.60135e+06
+ici_lp,excepted_endpoints,14662
+ici_lp,exceptions,11
+ici_lp,hold_slack_ns,0.088189
+ici_lp,max_delays_ns,50.937
+ici_lp,period_ns,10.937
+ici_lp,power_mw,19.2434
+ici_lp,setup_slack_ns,1.38507
+ici_lp,synth_cells,51220
+ici_lp,timed_endpoints,45796
+ici_lp,wire_length_um,4.31813e+06
