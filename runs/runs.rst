@@ -92,3 +92,15 @@ have ideal clocks and estimated wires.
      - as run 05; ID revision 0 cells added, removed, resized or moved, 6
        nets rerouted
      - ``07_id_eco.rst``
+   * - 08
+     - low-power derivative from synthesis (trials t0 to t4, then the
+       committed flow); all four revisions from a clean checkout, whole
+       sign-off PASS; release run of the derivative
+     - +1.385 (derivative), +1.810 (release 1.x)
+     - 0
+     - +0.088 (derivative, shift, fast)
+     - 0
+     - 0
+     - 961,383 (derivative, 62,842 placed cells); power 19.24 mW against
+       21.87 mW
+     - ``08_low_power.rst``
