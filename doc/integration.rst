@@ -331,29 +331,38 @@ is checked whole only on the chip GDS.
    * - check
      - base
      - ECO, release 1.0
+     - derivative
    * - DRC, main rules of the kit, SRAMs as black boxes
+     - pass
      - pass
      - pass
    * - DRC, extra rules of the kit
      - pass, in a separate run
      - pass, in a separate run
+     - pass, in a separate run
    * - density
+     - not run
      - not run
      - not run
    * - LVS
      - pass
      - pass
+     - pass
    * - antennas
+     - 0 violations
      - 0 violations
      - 0 violations
    * - nothing on TopMetal2 (``make check-topmetal2`` on the GDS)
      - pass
      - pass
+     - pass
    * - static IR drop, worst rail
      - 0.068% (0.82 mV)
      - 0.068% (0.82 mV)
+     - 0.061% (0.73 mV)
 
-The results are those of run 05 (``runs/05_closure.rst``).
+The results are those of run 05 (``runs/05_closure.rst``) and, for the
+derivative, of run 08 (``runs/08_low_power.rst``).
 
 Scan
 ----
