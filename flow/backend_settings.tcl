@@ -51,8 +51,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set handoff_dir $build_dir/handoff
 
 # A derivative's own back-end settings, on top of these
-if {[info exists ::env(FLOW_BACKEND_SETTINGS)] && $::env(FLOW_BACKEND_SETTINGS) ne ""} {
-    source $::env(FLOW_BACKEND_SETTINGS)
+if {[info exists ::env(FLOW_BACKEND_SETTINGS)]} {
+    foreach settings $::env(FLOW_BACKEND_SETTINGS) {
+        source $settings
+    }
 }
 
 proc load_scenes {name} {

@@ -164,6 +164,12 @@ foreach gate $macro_gates {
 }
 estimate_parasitics -placement
 
+# A derivative's own balancing of clock-gate subtrees, where its back-end settings define one
+if {[llength [info procs balance_gate_subtrees]]} {
+    balance_gate_subtrees
+    estimate_parasitics -placement
+}
+
 # SRAM branches
 # Each gate that clocks macros gets a second output ahead of its delay chain, a head buffer beside
 # the gate. Every macro has its own driver beside the head, repeaters along the street and one

@@ -89,8 +89,10 @@ port_band west_ports [list [$core xMin] [expr {[$south_buffer yMax] + $halo + $d
     [expr {[$core xMin] + $port_depth}] [expr {[$north_buffer yMin] - $halo - $depth}]] [port_flops $west_pins]
 set upper [[find_instance $east_upper] getBBox]
 set lower [[find_instance $east_lower] getBBox]
-port_band east_ports [list [expr {[$core xMax] - $port_depth}] [expr {[$lower yMax] + $halo}] \
-    [$core xMax] [expr {[$upper yMin] - $halo}]] [port_flops $east_pins]
+# Turned tables face west, away from the band; unturned ones face it, and it stops short of their pin bands.
+set east_clear [expr {[lindex $east_orient 0] eq "R270" ? $halo : $halo + $depth}]
+port_band east_ports [list [expr {[$core xMax] - $port_depth}] [expr {[$lower yMax] + $east_clear}] \
+    [$core xMax] [expr {[$upper yMin] - $east_clear}]] [port_flops $east_pins]
 
 global_placement -density $place_density
 estimate_parasitics -placement

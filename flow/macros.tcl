@@ -44,15 +44,28 @@ foreach pattern $south_row {
     set x [expr {[snap $x $grid] + [$master getWidth] + $gap}]
 }
 
-# Twiddle tables at the east end of the work street, pins west
+# Twiddle tables at the east end of the work street. Turned (R270), they stand on the east edge
+# with their pins west. Unturned (east_orient gives the upper and the lower table's orientation),
+# each stands clear of the pin edge of the work macro behind it by table_clearance, its own pins
+# facing the middle of the street.
 set work_height [[[find_instance [lindex $north_row end]] getMaster] getHeight]
 set upper [find_instance $east_upper]
 set lower [find_instance $east_lower]
-set turned_width [[$upper getMaster] getHeight]
-set turned_height [[$upper getMaster] getWidth]
-set east_x [snap [expr {$core_x1 - $turned_width}] $grid]
-place_at $upper $east_x [expr {$core_y1 - $work_height - $gap - $turned_height}] $east_orient
-place_at $lower $east_x [expr {$core_y0 + $work_height + $gap}] $east_orient
+set upper_orient [lindex $east_orient 0]
+set lower_orient [lindex $east_orient end]
+if {$upper_orient eq "R270"} {
+    set turned_width [[$upper getMaster] getHeight]
+    set turned_height [[$upper getMaster] getWidth]
+    set east_x [snap [expr {$core_x1 - $turned_width}] $grid]
+    place_at $upper $east_x [expr {$core_y1 - $work_height - $gap - $turned_height}] $upper_orient
+    place_at $lower $east_x [expr {$core_y0 + $work_height + $gap}] $lower_orient
+} else {
+    set clearance [expr {round($table_clearance * $dbu)}]
+    set table_height [[$upper getMaster] getHeight]
+    set east_x [snap [expr {$core_x1 - [[$upper getMaster] getWidth]}] $grid]
+    place_at $upper $east_x [expr {$core_y1 - $work_height - $clearance - $table_height}] $upper_orient
+    place_at $lower $east_x [expr {$core_y0 + $work_height + $clearance}] $lower_orient
+}
 
 # Rows cut around the macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

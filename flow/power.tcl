@@ -47,10 +47,16 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 # No Metal5 straps over the cell rows. Rails and Metal5 both run horizontally, so such a strap
 # only cut the rails under it off from their via stacks to TopMetal1 (PDN-0179).
 # The TopMetal1 pairs are aligned so that one pair lies in the stub band of the turned macros.
+# Unturned tables get Metal5 straps in their band like the other macros, and the pairs start half
+# a pitch into the core.
 set turned [find_instance $east_upper]
-lassign [stub_band $turned] band_low band_high
 set band_pair [expr {2 * $top_strap_width + $top_strap_spacing}]
-set band_x [expr {double([[$turned getBBox] xMin] - [[$block getCoreArea] xMin]) / $dbu + ($band_low + $band_high - $band_pair) / 2}]
+if {[$turned getOrient] eq "R270"} {
+    lassign [stub_band $turned] band_low band_high
+    set band_x [expr {double([[$turned getBBox] xMin] - [[$block getCoreArea] xMin]) / $dbu + ($band_low + $band_high - $band_pair) / 2}]
+} else {
+    set band_x [expr {($top_strap_pitch - $band_pair) / 2}]
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
     -spacing $top_strap_spacing -offset [format %.2f [expr {fmod($band_x, $top_strap_pitch)}]] -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -76,8 +82,13 @@ foreach inst [$block getInsts] {
     }
     add_pdn_stripe -grid $grid -layer Metal5 -width $band_strap_width -spacing $band_strap_spacing \
         -pitch [expr {2 * $across}] -offset $band_offset -starts_with POWER
-    # Straps over the array side, clear of the band
-    if {[$inst getOrient] eq "R0"} {
+    # Straps over the array side, clear of the band. A macro whose array side is shorter than the
+    # pitch gets one VDD and VSS pair in the middle of it.
+    set body [expr {[$inst getOrient] eq "R0" ? $across - $band_high : $band_low}]
+    if {$body < $macro_strap_pitch} {
+        set body_start [expr {[$inst getOrient] eq "R0" ? $band_high : 0.0}]
+        set body_offset [format %.2f [expr {$body_start + ($body - $macro_strap_pitch / 2 - $macro_strap_width) / 2}]]
+    } elseif {[$inst getOrient] eq "R0"} {
         set body_offset [format %.2f [expr {$band_high + $macro_strap_pitch / 2}]]
     } else {
         set body_offset [format %.2f [expr {fmod($band_low - $macro_strap_pitch / 2, $macro_strap_pitch)}]]

@@ -137,7 +137,9 @@ proc save_stage {name} {
     write_db $::build_dir/$name.odb
 }
 
-# A derivative's own settings, on top of these
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    source $::env(FLOW_SETTINGS)
+# A derivative's own settings, on top of these, in the order given
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings $::env(FLOW_SETTINGS) {
+        source $settings
+    }
 }
