@@ -51,13 +51,28 @@ if {$routed} {
     verdict utilization $problems [format "%.2f%%" $measured]
 }
 
-# Outline
+# Outline. A level with an outline of its own states why requirement 3's does not apply.
+if {[info exists outline_reason]} {
+    puts "check outline: the level's own ratio and utilization, because $outline_reason"
+}
 set ratio [expr {double([$core dx]) / [$core dy]}]
 set problems {}
 if {abs($ratio - $aspect_ratio) > 0.01 * $aspect_ratio} {
     lappend problems [format "core %s x %s um, ratio %.3f" [um [$core dx]] [um [$core dy]] $ratio]
 }
-verdict aspect $problems [format "%s x %s um" [um [$core dx]] [um [$core dy]]]
+if {[info exists die_ratio_limits]} {
+    set die_ratio [expr {double([$die dx]) / [$die dy]}]
+    lassign $die_ratio_limits low high
+    if {$die_ratio < $low || $die_ratio > $high} {
+        lappend problems [format "die %s x %s um, ratio %.3f outside %s to %s" [um [$die dx]] [um [$die dy]] $die_ratio $low $high]
+    }
+}
+if {[info exists die_area_limit]} {
+    set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+    if {$die_area > $die_area_limit} { lappend problems [format "die %.0f um2 over %.0f um2" $die_area $die_area_limit] }
+}
+verdict aspect $problems [format "core %s x %s um, ratio %.3f, die %s x %s um" [um [$core dx]] [um [$core dy]] $ratio \
+    [um [$die dx]] [um [$die dy]]]
 
 # Macro rows, order and orientation
 set problems {}
@@ -83,10 +98,22 @@ foreach {row orient edge} [list $north_row $north_orient north $south_row $south
 }
 set upper [macro_named $east_upper]
 set lower [macro_named $east_lower]
-foreach inst [list $upper $lower] {
+foreach inst [list $upper $lower] orient [list [lindex $east_orient 0] [lindex $east_orient end]] {
     if {$inst eq ""} { lappend problems "a twiddle table is missing"; continue }
-    if {[$inst getOrient] ne $east_orient} { lappend problems "[$inst getName] is [$inst getOrient], not $east_orient" }
+    if {[$inst getOrient] ne $orient} { lappend problems "[$inst getName] is [$inst getOrient], not $orient" }
     if {[$core xMax] - [[$inst getBBox] xMax] > 0.48 * $dbu} { lappend problems "[$inst getName] is off the east edge" }
+}
+# Unturned tables stand clear of the pin edge of the work macro behind them
+if {[info exists table_clearance] && $upper ne "" && $lower ne ""} {
+    foreach table [list $upper $lower] work [list [macro_named [lindex $north_row end]] [macro_named [lindex $south_row end]]] {
+        set box [$table getBBox]
+        set edge [$work getBBox]
+        set gap [expr {[$table getOrient] eq "R0" ? [$edge yMin] - [$box yMax] : [$box yMin] - [$edge yMax]}]
+        if {$gap < ($table_clearance - 0.5) * $dbu} {
+            lappend problems [format "%s stands %.1f um from the pin edge of %s, planned %.1f" [$table getName] \
+                [expr {double($gap) / $dbu}] [$work getName] $table_clearance]
+        }
+    }
 }
 if {$upper ne "" && $lower ne "" && [[$upper getBBox] yMin] <= [[$lower getBBox] yMax]} {
     lappend problems "twiddle 0 is not above twiddle 1"
@@ -128,6 +155,27 @@ set gaps [expr {[llength $north_row] - 1 + [llength $south_row] - 3}]
 if {$soft < $gaps + 1} { lappend problems "$soft soft blockages, expected [expr {$gaps + 1}]" }
 if {$mouth == 0} { lappend problems "no soft blockage at the channel mouth" }
 verdict keep-outs $problems "$soft soft blockages"
+
+# Placement regions: the port bands and the macros' pin bands must not overlap, or their cells
+# have no place to go (the fault of run 02 at the west end). The routed DEF keeps no regions.
+if {!$routed} {
+    set problems {}
+    set regions [$block getRegions]
+    foreach region $regions {
+        foreach box [$region getBoundaries] { lappend boxes [list [$region getName] $box] }
+    }
+    if {[llength $regions] == 0} { lappend problems "no placement regions in $def" }
+    for {set i 0} {$i < [llength $boxes]} {incr i} {
+        lassign [lindex $boxes $i] name_a a
+        for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+            lassign [lindex $boxes $j] name_b b
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                lappend problems "$name_a overlaps $name_b"
+            }
+        }
+    }
+    verdict bands $problems "[llength $regions] regions"
+}
 
 # Pin sides and layers
 set problems {}

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off views of the base and ECO revisions, each against its abstract and against the base."""
+"""Hand-off views of every revision, each against its abstract, and each against the base's pins,
+order and outline, or, for a revision with an outline of its own, its ports."""
 
 import argparse
 import os
@@ -913,6 +914,25 @@ def compare_revisions(reference, changed, faults):
         print(f"check handoff: {where}: {min(len(first_order), len(second_order))} pin order entries compared")
 
 
+def compare_ports_only(reference, changed, faults):
+    (first_folder, first_lef, _), (second_folder, second_lef, second_order) = reference, changed
+    where = f"{second_folder} against {first_folder}"
+    if not (first_lef and second_lef):
+        return
+    first_pins, second_pins = first_lef["pins"], second_lef["pins"]
+    for name in sorted(set(first_pins) ^ set(second_pins)):
+        faults.append(f"{where}: LEF pin {name} is only in {first_folder if name in first_pins else second_folder}")
+    for name in sorted(set(first_pins) & set(second_pins)):
+        for key, label in (("direction", "direction"), ("use", "use")):
+            if first_pins[name][key] != second_pins[name][key]:
+                faults.append(f"{where}: LEF pin {name} differs in its {label}")
+    signals = [name for name in second_pins if second_pins[name]["use"] == "SIGNAL"]
+    if second_order is not None and len(second_order) != len(signals):
+        faults.append(f"{where}: pin order has {len(second_order)} entries for {len(signals)} signal pins")
+    print(f"check handoff: {where}: {len(set(first_pins) & set(second_pins))} ports compared; outline "
+          f"{' x '.join(map(str, second_lef['size']))} um, pins and order its own")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -920,21 +940,26 @@ def main():
     parser.add_argument("--modes", required=True, help="modes, separated by spaces")
     parser.add_argument("reference", help="views folder of the base revision")
     parser.add_argument("changed", nargs="+", help="views folders of the revisions that must keep the reference's pins")
+    parser.add_argument("--new-outline", action="append", default=[],
+                        help="views folder of a revision with an outline and pins of its own; may be repeated")
     arguments = parser.parse_args()
     corners = arguments.corners.split()
     modes = arguments.modes.split()
 
     faults = []
     results = []
-    for folder in [arguments.reference] + arguments.changed:
+    for folder in [arguments.reference] + arguments.changed + arguments.new_outline:
         if not os.path.isdir(folder):
             faults.append(f"{folder}: no such folder")
             results.append((folder, None, None))
             continue
         lef, pin_order = check_folder(folder, arguments.top, corners, modes, faults)
         results.append((folder, lef, pin_order))
-    for changed in results[1:]:
+    kept = len(arguments.changed)
+    for changed in results[1:1 + kept]:
         compare_revisions(results[0], changed, faults)
+    for changed in results[1 + kept:]:
+        compare_ports_only(results[0], changed, faults)
 
     for fault in faults:
         print(f"check handoff: {fault}")
