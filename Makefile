@@ -16,7 +16,8 @@ FLOW_SETTINGS ?=
 FLOW_BACKEND_SETTINGS ?=
 PIN_SOURCE_DEF ?=
 export FLOW_SETTINGS FLOW_BACKEND_SETTINGS PIN_SOURCE_DEF
-stage_script = $(or $(if $(FLOW_STAGE_DIR),$(wildcard $(FLOW_STAGE_DIR)/$(1).tcl)),flow/$(1).tcl)
+# FLOW_STAGE_DIR and FLOW_SETTINGS may each name several, the first stage script found serving.
+stage_script = $(firstword $(wildcard $(addsuffix /$(1).tcl,$(FLOW_STAGE_DIR))) flow/$(1).tcl)
 
 export FLOW_DIR
 export TOP := ici
@@ -123,7 +124,7 @@ check-grid-frozen: $$(GRID_BASE_DEF) $$(addsuffix /final.def,$$(GRID_FROZEN_DIRS
 	done; exit $$status
 
 # The final netlist of every revision, for make signoff
-EQ_PORT_FINAL_DIRS ?= $(FLOW_DIR) $(ECO_DIR) $(ECO_ID_DIR) $(LP_DIR)
+EQ_PORT_FINAL_DIRS ?= $(FLOW_DIR) $(ECO_DIR) $(ECO_ID_DIR) $(LP_DIR) $(COMPACT_DIR)
 
 check-eq-port-final:
 	$(MAKE) --no-print-directory check-eq-port EQ_PORT_NETLISTS="$(addsuffix /final.v,$(EQ_PORT_FINAL_DIRS))"
@@ -165,13 +166,15 @@ SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iterati
     eco-id-check-topmetal2 eco-id-touched \
     lp-proof lp-gate-proof lp-signoff lp-check-floorplan lp-scan-shift lp-four-state lp-check-iteration lp-check-topmetal2 \
     lp-clock-tree lp-power-table lp-reports \
+    compact-proof compact-gate-proof compact-signoff compact-check-floorplan compact-scan-shift compact-four-state \
+    compact-check-iteration compact-check-topmetal2 compact-clock-tree compact-power-table compact-reports compact-congestion \
     check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 # Worst paths of every whole run: five setup paths of func at the slow corner, the worst hold path of each mode at the fast one
-PATH_EXCERPT_RUNS ?= $(SIGNOFF_OUT)/whole $(ECO_DIR)/signoff $(ECO_ID_DIR)/signoff $(LP_DIR)/signoff
+PATH_EXCERPT_RUNS ?= $(SIGNOFF_OUT)/whole $(ECO_DIR)/signoff $(ECO_ID_DIR)/signoff $(LP_DIR)/signoff $(COMPACT_DIR)/signoff
 
 path-excerpts:
 	@status=0; for run in $(PATH_EXCERPT_RUNS); do \
@@ -196,9 +199,10 @@ power-table:
 	@cat $(POWER_RUN)/power_table.rst
 
 # The released revisions are held to their rows of runs/signoff.csv, and make
-# signoff records the figures of the low-power derivative (LP_SIGNOFF_RECORD).
+# signoff records the figures of the compact derivative (COMPACT_SIGNOFF_RECORD).
 # SIGNOFF_RECORD=--record renews the base and the release 1.0 ECO revision, and
-# ECO_ID_SIGNOFF_RECORD=--record the release 1.1 one, after a change that moves them.
+# ECO_ID_SIGNOFF_RECORD=--record the release 1.1 one and LP_SIGNOFF_RECORD=--record the
+# release 2.0 derivative, after a change that moves them.
 SIGNOFF_RECORD ?=
 ECO_ID_SIGNOFF_RECORD ?=
 
@@ -207,7 +211,7 @@ signoff-run:
 
 # Continuous integration: every step runs, and the count of failures decides
 CI_STEPS ?= cases-check unit bench mutants coverage ci-flow equivalence early check-eq-port check-floorplan scan-shift four-state check-iteration \
-    lp-bench lp-gate-proof
+    lp-bench lp-gate-proof compact-bench compact-ci-flow compact-early compact-check-floorplan-placed
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
@@ -225,3 +229,6 @@ include eco/eco_id.mk
 
 # Low-power derivative, laid out again from synthesis
 include lp/lp.mk
+
+# Compact derivative, the low-power function in a smaller outline
+include compact/compact.mk

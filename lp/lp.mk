@@ -82,8 +82,8 @@ lp-gate-proof: lp-synth
 lp-bench: lp-rtl
 	signoff run signoff/ici_lp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lp_bench
 
-# Whole sign-off of the derivative
-LP_SIGNOFF_RECORD ?= --record
+# Whole sign-off of the derivative, held to its row of runs/signoff.csv since release 2.0
+LP_SIGNOFF_RECORD ?=
 
 lp-signoff: lp-final
 	signoff run signoff/ici_lp.toml --out $(LP_DIR)/signoff $(LP_SIGNOFF_RECORD)
