@@ -18,6 +18,8 @@ set balance_gates {
     u_sequencer.u_state_gate.u_gate
     u_sequencer.u_status_gate.u_gate
 }
+
+# Limits, in ns at the slow corner and in loads
 set balance_tolerance 0.03
 set balance_delay_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set balance_delay_limit 3
@@ -189,7 +191,7 @@ proc balance_climb {entry} {
     }
     if {$best ne $start} {
         dict set entry action "moved up to [$best getName]"
-        if {$removed} { dict append entry action ", $removed buffer(s) removed" }
+        if {$removed} { dict append entry action ", tree buffers removed: $removed" }
     }
     return $entry
 }

@@ -13,7 +13,8 @@ COMPACT_THREADS ?= $(PNR_THREADS)
 COMPACT_STAGE_DIR ?= compact lp
 # An outline trial adds a settings file of its own after the derivative's
 COMPACT_SETTINGS ?= compact/settings.tcl
-COMPACT_BACKEND_SETTINGS ?= compact/backend_settings.tcl
+# The clock tree stage balances the new gates' subtrees against the registers that feed them
+COMPACT_BACKEND_SETTINGS ?= compact/backend_settings.tcl compact/balance_gates.tcl
 
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) RTL="$(COMPACT_RTL)" PNR_THREADS=$(COMPACT_THREADS) \
     FLOW_STAGE_DIR="$(COMPACT_STAGE_DIR)" FLOW_SETTINGS="$(COMPACT_SETTINGS)" \

@@ -3,15 +3,17 @@
 # Outline of the cost-down slot: at most 7.0 mm2 of die, pin sides and layers as before.
 # The macros fix the width: the south row is 3,724.4 um of macros, a 120 um channel and
 # three 20 um gaps, 3,904.4 um, and the core is 3,910.08 um wide. The street between the
-# buffer rows is what shrinks, from 920 um to about 474 um. The margins are the base's.
+# buffer rows is what shrinks, from 920 um to 444 um (449 rows): the smallest outline tried
+# that routed with no overflow. Eight rows fewer, the demapper's port flops no longer fit
+# between the twiddle tables' pin bands (compact/trials). The margins are the base's.
 # Requirement 3's 2:1 outline at 52% would need over 9.4 mm2 of core, so this level holds
 # its own ratio and utilization.
 set die_width 3930.24
-set die_height 1750.14
+set die_height 1719.90
 set core_width 3910.08
-set core_height 1727.46
-set aspect_ratio [expr {$core_width / $core_height}]
-set utilization 0.73
+set core_height 1697.22
+set aspect_ratio 2.304
+set utilization 0.743
 set outline_reason "the cost-down slot's 7.0 mm2: requirement 3's 2:1 outline at 52% needs over 9.4 mm2 of core"
 
 # The turned twiddle tables (417 um tall) no longer fit at the east edge. They stand unturned at
