@@ -939,7 +939,7 @@ def main():
     parser.add_argument("--corners", required=True, help="corners, separated by spaces")
     parser.add_argument("--modes", required=True, help="modes, separated by spaces")
     parser.add_argument("reference", help="views folder of the base revision")
-    parser.add_argument("changed", nargs="+", help="views folders of the revisions that must keep the reference's pins")
+    parser.add_argument("changed", nargs="*", help="views folders of the revisions that must keep the reference's pins")
     parser.add_argument("--new-outline", action="append", default=[],
                         help="views folder of a revision with an outline and pins of its own; may be repeated")
     arguments = parser.parse_args()
