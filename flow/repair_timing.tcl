@@ -9,7 +9,8 @@ timing_summary tree
 set block [ord::get_db_block]
 set before [lmap inst [$block getInsts] { $inst getName }]
 
-repair_design
+# A derivative may ask for margins on the electrical limits (repair_design_options)
+repair_design {*}[expr {[info exists repair_design_options] ? $repair_design_options : ""}]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 timing_summary setup
 
