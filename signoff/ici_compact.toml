@@ -81,6 +81,14 @@ top = "ici_tb"
 files = ["build/compact/src/tb/ici_tb.sv"]
 plusargs = ["+test=symbols +cases=build/compact/src/tests/cases"]
 
+# The locked bench never times eq_ready, so a buffer freed late passes it.
+# This run binds a port checker that holds eq_ready to the buffer rules of
+# the interface and specification (tests/extra/eq_ready_check.sv).
+[[extra_bench]]
+top = "ici_tb"
+files = ["build/compact/src/tb/ici_tb.sv", "tests/extra/eq_ready_check.sv"]
+plusargs = ["+test=modes +eq_ready_check +cases=build/compact/src/tests/cases"]
+
 # The kit's extra DRC rules run on one core and take over an hour on this
 # die, so the routine run leaves them out as a release run does.
 [decks]
