@@ -9,7 +9,9 @@ rows C1 to C5 from a second one. Rows D1 to D7 come from a review of the
 signed-off implementation (RTL, constraints, sign-off configurations, flow
 and run records). Rows M1 to M5 come from a review of the plan for the
 metal-only ID change of release 1.1, and rows P1 to P5 from a review of the
-plan for the low-power derivative of release 2.0.
+plan for the low-power derivative of release 2.0. Rows K1 and K2 come from a
+review of release 2.0, and rows K3 to K6 from a review of the plan for the
+compact derivative of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +353,76 @@ plan for the low-power derivative of release 2.0.
      - The release record states the result as it is, and the README says
        whether the derivative is signed off on power.
      - ``runs/08_low_power.rst``
+   * - K1
+     - Hold cells doubled: the release 2.0 derivative has 694 hold cells
+       against 318, and its new gates' registers arrive up to 0.23 ns
+       apart (arrival gate 2.656 ns, unit gates up to 2.886 ns, slow
+       corner).
+     - medium
+     - The clock tree stage of the compact derivative moves each new gate's
+       subtree toward the mean arrival of the registers that launch into
+       its registers (``compact/balance_gates.tcl``; up the tree where
+       late, behind a delay cell where early). Tracing the hold cells
+       showed where the doubling came from: in release 2.0 the routed ECO
+       stage found 4 endpoints below zero, and its hold repair then padded
+       every endpoint under its 0.03 ns margin, 398 cells. In the first
+       compact trial one port path from ``scan_in[5]`` did the same (584
+       cells). Most other hold cells sit on scan inputs between the base's
+       unit gates.
+     - ``build/compact/reports/gate_balance.txt``; clock tree report and
+       hold-cell counts against both releases in ``runs/09_compact.rst``
+   * - K2
+     - The sequencer state gate's buffer-freed term survives the mutant
+       check, because the workload always meets it together with another
+       term.
+     - low
+     - The premise does not hold: the term is the only one of the enable
+       in 4 cycles of the workload run and in the modes, stalls, resets,
+       threshold and BIST runs, when a derivative pass unpins a buffer
+       that was already sent. The mutant frees that buffer only at the
+       next state event, so ``eq_ready`` rises later and the data are
+       unchanged; the locked bench does not time ``eq_ready``, so no run
+       of it can catch the mutant. An extra bench run binds a port checker
+       (``tests/extra/eq_ready_check.sv``) that holds ``eq_ready`` to the
+       buffer rules and catches it. A release run counts the design's own
+       bench alone, so the mutant still survives there. The design is not
+       changed.
+     - mutant check of ``signoff/ici_compact.toml`` (whole and release runs
+       in ``runs/09_compact.rst``)
+   * - K3
+     - Twiddle tables on the work macros' pin edges: a table flush against
+       work 3 covers at least 227 of its 380 signal pins, which must escape
+       west through 63 derated tracks, with no room for the pin band or
+       the clock buffer.
+     - high
+     - Each table stands 130 um clear of the pin edge of the work macro
+       behind it (``table_clearance``), its own pins facing the middle of
+       the work street. The floorplan check holds the clearance.
+     - ``make compact-check-floorplan``; congestion map at global route and
+       0 router violations at detailed route (``runs/09_compact.rst``)
+   * - K4
+     - The east port band over the tables' pin bands: two 40 x 40 um
+       overlaps of placement regions, the fault of run 02 at the west end.
+     - high
+     - The east port band stops at each table's pin band (50 um from the
+       table's pin edge), and so do the east pins. The floorplan check
+       fails on any two placement regions that overlap.
+     - ``make compact-check-floorplan`` (bands); the placement check of the
+       whole run
+   * - K5
+     - Outline figures against the checks: 75% is the placed figure, the
+       floorplan check uses the synthesized area (about 73%) and one ratio,
+       and requirement 3's 2:1 at 52% needs over 9.4 mm2.
+     - medium
+     - The level's own ratio (core 2.30, die 2.0 to 2.5), utilization at the
+       floorplan (74.3%) and die-area bound in ``compact/settings.tcl``,
+       with the slot as the reason the floorplan check prints.
+     - ``make compact-check-floorplan``
+   * - K6
+     - Little street to give back: the goal leaves about 30 um of buffer
+       street to add back if it overflows.
+     - medium
+     - Each outline was judged at global route before a smaller one was
+       tried, from 504 um of street down to 383 um, and every trial is
+       kept as a settings file in ``compact/trials/``.
+     - the record of outlines tried in ``runs/09_compact.rst``

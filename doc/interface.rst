@@ -265,9 +265,9 @@ PSLVERR, read 0 and change nothing.
 ID
 ~~
 
-The block is delivered in four revisions. The two ECO revisions and the
-low-power derivative add the THRESHOLD register at 0x01C (``eco.rst``), and
-the base answers an access to that offset as to any other unlisted one.
+The block is delivered in five revisions. The two ECO revisions and the two
+derivatives add the THRESHOLD register at 0x01C (``eco.rst``), and the base
+answers an access to that offset as to any other unlisted one.
 
 .. list-table::
    :header-rows: 1
@@ -292,10 +292,17 @@ the base answers an access to that offset as to any other unlisted one.
      - 2.0
      - 0x49434903
      - THRESHOLD
+   * - compact derivative
+     - 3.0
+     - 0x49434904
+     - THRESHOLD
 
-Software tells the four apart by reading ID and, where ID is 0x49434901,
+Software tells the five apart by reading ID and, where ID is 0x49434901,
 by reading 0x01C:
 
+- 0x49434904: the compact derivative of release 3.0, the low-power
+  derivative's function in a smaller outline. Every register and port
+  behaves as in the low-power derivative.
 - 0x49434903: the low-power derivative of release 2.0. Every register and
   port behaves as in the ECO revision of release 1.1.
 - 0x49434902: the ECO revision of release 1.1.

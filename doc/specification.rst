@@ -707,6 +707,72 @@ east ends of the street, and the flops at each macro's pins in a 40 um band
 along its pin edge, so that the 9.1 ns SRAM reads and the port budgets have
 short wires.
 
+Compact derivative floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative (release 3.0, ``ici_compact``) has the release 2.0
+derivative's netlist in a cost-down chip's slot of at most 7.0 mm2, with the
+same pin sides and pin layers. The macros fix the width, so the buffer street
+is what shrinks. The outline is the smallest of five tried at global route
+that routed with no overflow (``runs/09_compact.rst``); its figures come from
+``compact/settings.tcl`` and the build's reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+   * - die
+     - 3,930.24 x 1,719.90 um, 6.760 mm2, ratio 2.29
+   * - core
+     - 3,910.08 x 1,697.22 um (449 rows), ratio 2.30
+   * - north row, pins down
+     - buffer 0 even to work 1, 3,804.1 um from the west core edge with four
+       20 um gaps
+   * - south row, flipped, pins up
+     - buffer 0 odd to work 3, 3,903.9 um with two 20 um gaps, the 120 um
+       channel and one more gap; 6.2 um to spare at the east edge
+   * - buffer street
+     - 443.8 um (1,697.22 - 2 x 626.7), against 920 um in the base
+   * - work street
+     - 926.5 um (1,697.22 - 2 x 385.4)
+   * - twiddle tables
+     - unturned at the east end of the work street: twiddle 0 under work 1
+       with its pins down, twiddle 1 over work 3 with its pins up, each
+       130.0 um clear of the work macro's pin edge behind it, so that the
+       work macro's 380 signal pins escape west with its pin band and clock
+       buffers
+   * - east edge between the tables
+     - 283.8 um
+   * - macro pin bands
+     - 40 um deep, 10 um from each pin edge, the twiddle tables' included
+   * - west port band
+     - 40 um deep, 343.8 um long, between the buffer macros' pin bands
+   * - east port band
+     - 40 um deep, 183.8 um long, stopping at each table's pin band
+   * - pins
+     - west 648.0 to 1,071.9 um (equalizer, 64 pins), east 768.1 to 951.9
+       um (demapper, 44 pins), south 2,413.5 to 2,513.4 um in the channel
+       (113 pins)
+   * - utilization
+     - 74.3% at the floorplan (764,321 um2 of synthesized cells and
+       4,165,911 um2 of macros in 6,636,339 um2 of core), 76.6% after
+       detailed placement, 77.3% routed
+   * - placement density
+     - 0.50, against 0.60 in the base
+
+Requirement 3's 2:1 outline at 52% needs over 9.4 mm2 of core, so this level's
+floorplan check holds its own ratio (2.30 for the core, 2.0 to 2.5 for the
+die), its own utilization (74.3%) and the 7.0 mm2 bound, and prints the slot
+as its reason. Eight rows fewer (414 um of street), the demapper's port flops
+no longer fit between the tables' pin bands; the trials record that.
+
+The pins are placed anew. Each interface is one group in bit order: the
+equalizer's ``eq_valid``, ``eq_ready``, ``eq_data[0]`` to ``[61]``; the
+demapper's ``dm_valid``, ``dm_ready``, ``dm_data[0]`` to ``[41]``; in the
+channel the scan ports, BIST, ``clk`` with ``rst_n``, ``pclk`` with
+``presetn``, and APB. The pin order is a hand-off view (``ici_pins.txt``).
+
 Power grid
 ----------
 
@@ -718,6 +784,10 @@ two-port macros) at the pin edge, so every macro gets one VDD and one VSS
 Metal5 strap inside that band, placed by the stubs' geometry and not by the
 drop. ``VDDARRAY!`` joins VDD. The twiddle tables are turned, so their stubs
 run parallel to Metal5 and are fed by a TopMetal1 pair over their stub band.
+In the compact derivative the tables are unturned and get a Metal5 pair in
+their band like the other macros, and one more pair over their array side,
+which is shorter than the 200 um strap pitch. Its TopMetal1 pairs start half
+a pitch into the core.
 
 The street has no Metal5 straps. Metal5 runs in the same direction as the
 Metal1 rails, so a Metal5 strap over the street would cut the rails below it
