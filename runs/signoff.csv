@@ -14,6 +14,21 @@ ici,setup_slack_ns,1.80975
 ici,synth_cells,51294
 ici,timed_endpoints,45683
 ici,wire_length_um,4.27648e+06
+ici_compact,bench_iter_cycles_2k,14188
+ici_compact,bench_iter_cycles_4k,30266
+ici_compact,cell_area_um2,956327
+ici_compact,core_area_um2,6.63627e+06
+ici_compact,die_area_um2,6.75962e+06
+ici_compact,excepted_endpoints,14666
+ici_compact,exceptions,11
+ici_compact,hold_slack_ns,0.059801
+ici_compact,max_delays_ns,50.937
+ici_compact,period_ns,10.937
+ici_compact,power_mw,19.2368
+ici_compact,setup_slack_ns,1.38773
+ici_compact,synth_cells,51211
+ici_compact,timed_endpoints,45798
+ici_compact,wire_length_um,3.9137e+06
 ici_eco,bench_iter_cycles_2k,14188
 ici_eco,bench_iter_cycles_4k,30266
 ici_eco,cell_area_um2,962234
