@@ -2,7 +2,8 @@ Integration notes
 =================
 
 Ottrelite-ICI is delivered as a hard block for the top level of the
-demodulator, in four revisions with the same outline, pins and supply pins.
+demodulator, in five revisions. The first four have the same outline, pins
+and supply pins; the fifth has an outline, pins and supply pins of its own.
 The base revision is the frozen design. The ECO revision of release 1.0 adds
 the CSI threshold of ``eco.rst`` and is built on the routed base. The base
 and an ECO revision are both delivered because the ECO waits for the field
@@ -12,8 +13,12 @@ metal only. The low-power derivative of release 2.0 has the function of the
 release 1.1 revision with its own ID, and is laid out again from synthesis
 with clock gates on the registers that load rarely, for the next tapeout. It
 drops in for release 1.1: outline, signal pins, pin order, ports and the
-TopMetal1 supply straps are the same. This page lists what the top level has
-to do for the block to work as specified.
+TopMetal1 supply straps are the same. The compact derivative of release 3.0
+has the low-power derivative's function with its own ID, laid out from
+synthesis in a cost-down chip's slot of 6.76 mm2. It is a new tapeout: its
+outline, pins, pin order and supply pins are new, with the same ports, pin
+sides and pin layers. This page lists what the top level has to do for the
+block to work as specified.
 
 Revisions
 ---------
@@ -26,6 +31,7 @@ Revisions
      - ECO, release 1.0
      - ECO, release 1.1
      - low-power derivative, release 2.0
+     - compact derivative, release 3.0
    * - source
      - RTL in ``rtl/``
      - ``eco/threshold.patch`` on a copy of the RTL in ``build/eco/src/``
@@ -33,6 +39,8 @@ Revisions
        in ``build/eco_id/src/``
      - as release 1.1, then ``lp/id.patch`` and ``lp/power.patch``, in
        ``build/lp/src/``
+     - as release 2.0 with ``compact/id.patch`` before ``lp/power.patch``,
+       in ``build/compact/src/``
    * - layout
      - the scripts in ``flow/``, built in ``build/flow/``
      - ``eco/eco_layout.tcl`` on the routed base, built in ``build/eco/``
@@ -40,19 +48,25 @@ Revisions
        and never writes, built in ``build/eco_id/``
      - the scripts in ``flow/`` from synthesis, with those of ``lp/``, built
        in ``build/lp/``
+     - the scripts in ``flow/`` from synthesis, with the settings and pin
+       script of ``compact/`` and the spares of ``lp/``, built in
+       ``build/compact/``
    * - hand-off views
      - ``build/flow/handoff/``
      - ``build/eco/handoff/``
      - ``build/eco_id/handoff/``
      - ``build/lp/handoff/``
+     - ``build/compact/handoff/``
    * - sign-off configuration
      - ``signoff/ici.toml`` (SIGNOFF PASS in runs 05 and 06)
      - ``signoff/ici_eco.toml`` (SIGNOFF PASS in runs 05 and 06)
      - ``signoff/ici_eco_id.toml`` (``runs/07_id_eco.rst``)
      - ``signoff/ici_lp.toml`` (``runs/08_low_power.rst``)
+     - ``signoff/ici_compact.toml`` (``runs/09_compact.rst``)
    * - offset 0x01C
      - not a register, any access completes with PSLVERR
      - THRESHOLD, RW, reset 0, [7:0] CSI threshold (unsigned)
+     - THRESHOLD, as release 1.0
      - THRESHOLD, as release 1.0
      - THRESHOLD, as release 1.0
    * - ID at 0x000
@@ -60,14 +74,25 @@ Revisions
      - 0x49434901
      - 0x49434902
      - 0x49434903
+     - 0x49434904
+   * - outline (die)
+     - 4,371.84 x 2,196.18 um
+     - as the base
+     - as the base
+     - as the base
+     - 3,930.24 x 1,719.90 um
    * - cells
      -
      - 169 added to the base (159 gates and 10 flops), none moved
      - those of the ECO revision of release 1.0, in the same places
      - a layout of its own, with the twelve macros where release 1.1 has
        them
+     - a layout of its own, with the twiddle tables unturned in the work
+       street
 
-The ports, pins, pin order and outline are the same in all four revisions.
+The ports, pins, pin order and outline are the same in the first four
+revisions. The compact derivative has the same ports, on the same sides and
+layers, in its own places (see Compact derivative below).
 ``make check-handoff`` compares the views of both ECO revisions with those
 of the base, and the frozen check of each ECO revision holds them, with the
 TopMetal1 grid, to its start (the base for release 1.0, the release 1.0 ECO
@@ -95,6 +120,53 @@ revision. The cases in which a THRESHOLD write is refused are given in
 ``interface.rst``, in the ECO row of the table of requests that meet.
 Software written for an ECO revision also runs on the base, where its
 THRESHOLD accesses end with PSLVERR and the output is that of THRESHOLD 0.
+
+Compact derivative
+------------------
+
+The compact derivative is a new block for the cost-down chip, not a drop-in
+for the others. Its die is 3,930.24 x 1,719.90 um (6.760 mm2, ratio 2.29),
+against 4,371.84 x 2,196.18 um (9.601 mm2), with the core 10.08 um inside
+the die on the west and east and 11.34 um on the south and north, as in the
+other revisions. The ports are the same, on the same sides and layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports, in order along the edge
+     - layers
+     - span (um from the south-west corner)
+   * - west
+     - ``eq_valid``, ``eq_ready``, ``eq_data[0]`` to ``[61]``
+     - Metal3, Metal5
+     - y 648.0 to 1,071.9, in the street between the buffer rows
+   * - east
+     - ``dm_valid``, ``dm_ready``, ``dm_data[0]`` to ``[41]``
+     - Metal3, Metal5
+     - y 768.1 to 951.9, between the twiddle tables
+   * - south
+     - scan ports, BIST, ``clk`` and ``rst_n``, ``pclk`` and
+       ``presetn``, APB
+     - Metal2, Metal4
+     - x 2,413.5 to 2,513.4, in the channel of the south row
+
+The exact place, layer and order of every pin are in ``ici_pins.txt`` of
+``build/compact/handoff/``, and the LEF there is the abstract. Each interface
+is one group with its bus in bit order; ``make check-handoff`` holds the
+compact views to their own LEF and their ports to the base's.
+
+The supply pins are TopMetal1 straps as in the other revisions, 4 um wide at
+a pitch of 100 um with 10 um between the VDD and the VSS strap of a pair,
+running north to south over the whole core: 39 of each, VDD from x = 49.08
+um and VSS from x = 63.08 um, the last pair at x = 3,849.08 and 3,863.08 um.
+The chip grid on TopMetal2 should reach every strap. On the 4K workload the
+compact derivative draws 19.24 mW, and its static drop with ideal supplies
+at all 39 pins of each rail is 0.033% (0.395 mV) on the worst rail.
+
+Its eight scan chains hold 999, 1,001, 997, 1,001, 1,001, 1,001 and 998 flops
+on ``clk`` and 89 on ``pclk``, its 22 spare flops included; the shift is as
+for the other revisions (see Scan). Its figures are in ``runs/09_compact.rst``.
 
 Hand-off views
 --------------
@@ -281,13 +353,14 @@ Power
 -----
 
 The supply pins are the TopMetal1 straps VDD and VSS, running north to south
-over the whole block, 43 of each. They are 4 um wide at a pitch of 100 um,
+over the whole block, 43 of each (39 in the compact derivative). They are 4 um wide at a pitch of 100 um,
 with 10 um between the VDD and the VSS strap of a pair. TopMetal2 is left
 free for the chip grid, which joins the straps through TopVia2 where it
 crosses them.
 
 On the 4K workload the block draws 21.8 mW (run 05), the release 1.0 ECO
-revision 21.9 mW, and the low-power derivative 19.2 mW (run 08). The static drop inside the block in run 05 is 0.068%
+revision 21.9 mW, the low-power derivative 19.2 mW (run 08) and the compact
+derivative 19.24 mW (run 09). The static drop inside the block in run 05 is 0.068%
 (0.82 mV) on VSS and 0.049% (0.59 mV) on VDD, with ideal supplies at all 43
 TopMetal1 pins of each rail. The 3% budget covers that drop and the drop of
 the chip grid to the pins together, so the chip may use the rest of it. This
@@ -332,7 +405,9 @@ is checked whole only on the chip GDS.
      - base
      - ECO, release 1.0
      - derivative
+     - compact derivative
    * - DRC, main rules of the kit, SRAMs as black boxes
+     - pass
      - pass
      - pass
      - pass
@@ -340,7 +415,9 @@ is checked whole only on the chip GDS.
      - pass, in a separate run
      - pass, in a separate run
      - pass, in a separate run
+     - pass, in a separate run
    * - density
+     - not run
      - not run
      - not run
      - not run
@@ -348,7 +425,9 @@ is checked whole only on the chip GDS.
      - pass
      - pass
      - pass
+     - pass
    * - antennas
+     - 0 violations
      - 0 violations
      - 0 violations
      - 0 violations
@@ -356,13 +435,16 @@ is checked whole only on the chip GDS.
      - pass
      - pass
      - pass
+     - pass
    * - static IR drop, worst rail
      - 0.068% (0.82 mV)
      - 0.068% (0.82 mV)
      - 0.061% (0.73 mV)
+     - 0.033% (0.395 mV)
 
-The results are those of run 05 (``runs/05_closure.rst``) and, for the
-derivative, of run 08 (``runs/08_low_power.rst``).
+The results are those of run 05 (``runs/05_closure.rst``), for the
+low-power derivative those of run 08 (``runs/08_low_power.rst``) and for the
+compact derivative those of run 09 (``runs/09_compact.rst``).
 
 Scan
 ----
@@ -381,52 +463,62 @@ and has the chains of the release 1.0 ECO revision.
      - base (flops)
      - ECO, release 1.0 (flops)
      - derivative (flops)
+     - compact derivative (flops)
    * - 0
      - ``clk``
      - 996
      - 996
+     - 999
      - 999
    * - 1
      - ``clk``
      - 996
      - 996
      - 1,001
+     - 1,001
    * - 2
      - ``clk``
      - 996
      - 998
      - 999
+     - 997
    * - 3
      - ``clk``
      - 996
      - 1,004
      - 999
+     - 1,001
    * - 4
      - ``clk``
      - 996
      - 996
+     - 1,001
      - 1,001
    * - 5
      - ``clk``
      - 996
      - 996
      - 1,003
+     - 1,001
    * - 6
      - ``clk``
      - 996
      - 996
      - 996
+     - 998
    * - 7
      - ``pclk``
      - 87
      - 87
+     - 89
      - 89
 
 The lengths are those of run 05, traced in the final netlists by the scan
 shift checks. The ECO adds two flops to chain 2 and eight to chain 3. The
 derivative's chains are stitched anew by placement (run 08), and they hold
 its 22 spare flops, two in each spare group, so that a metal-only change
-that uses one keeps the block full scan.
+that uses one keeps the block full scan. The compact derivative's chains are
+stitched the same way in its own placement (run 09).
 
 To shift, the tester sets ``scan_mode`` and ``scan_en`` high and runs ``clk``
 and ``pclk`` at 25 MHz (40 ns). Chains 0 to 6 shift on ``clk`` and chain 7 on

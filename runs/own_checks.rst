@@ -284,3 +284,49 @@ from scratch copies.
 The spare stage's error for a group with no open place within reach was
 seen once on a real input (the transform's east part at 100 um) before the
 reach became 300 um.
+
+Checks of the compact derivative
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/check_floorplan.tcl`` (the level's own outline)
+     - the compact trial C's placed DEF with settings that ask for a table
+       clearance of 150 um, a die ratio of 2.4 to 2.5 and a die of at most
+       6.5 mm2
+     - ``twiddle0 ... stands 130.0 um from the pin edge of ...work1 ...,
+       planned 150.0`` (and twiddle1), ``ratio 2.285 outside 2.4 to 2.5``,
+       ``die 6759620 um2 over 6500000 um2``, ``FAIL: 2 floorplan checks``,
+       exit 1
+   * - ``scripts/check_floorplan.tcl`` (placement regions)
+     - the same DEF with the east port band stretched 60 um down into the
+       lower twiddle table's pin band
+     - ``pins_u_transform.u_twiddle1.u_sram overlaps east_ports``, FAIL,
+       exit 1
+   * - ``scripts/check_handoff.py --new-outline``
+     - a copy of the compact views with ``dm_ready`` an output in the LEF,
+       and one whose pin order lacks ``dm_data[3]``
+     - ``LEF pin dm_ready differs in its direction`` with each model's
+       port against the LEF (10 faults), and ``port dm_data[3] is
+       missing`` with ``pin order has 220 entries for 221 signal pins``,
+       each FAIL, exit 1
+   * - ``scripts/congestion_map.tcl`` and ``.py``
+     - no database, a database saved before global routing, one with its
+       guides cleared, bad layer adjustments, a missing or empty table and
+       an unknown layer
+     - an error naming each, exit 1, no table or picture written
+   * - ``compact/balance_gates.tcl``
+     - a gate whose registers have no launching register (first seen on a
+       real input, when the timer's names lost their escapes and nothing
+       matched)
+     - the clock tree stage stops with the gate's name
+   * - ``tests/extra/eq_ready_check.sv``
+     - its bound set to 13 and 12 cycles (the clean design needs 14), and
+       a copy of the RTL with the sequencer state gate's buffer-freed term
+       stuck at 0 (mutant 90)
+     - an ``$error`` naming the symbol and the cycles in each; in the
+       sign-off mutant check run 90 fails on it

@@ -104,3 +104,17 @@ have ideal clocks and estimated wires.
      - 961,383 (derivative, 62,842 placed cells); power 19.24 mW against
        21.87 mW
      - ``08_low_power.rst``
+   * - 09
+     - compact derivative from synthesis (outlines A to E judged at global
+       route, C chosen); all five revisions from a clean checkout, whole
+       sign-off PASS; release run of the compact derivative
+     - +1.388 (compact), +1.385 (release 2.0 derivative), +1.810 (release
+       1.x)
+     - 0
+     - +0.060 (compact, fast)
+     - 0 at global route (C); A and B at a density of 0.60 one or two
+       Metal2 edges a track over
+     - 0
+     - 956,327 (compact, 62,154 placed cells); die 6.76 mm2; power
+       19.24 mW
+     - ``09_compact.rst``
