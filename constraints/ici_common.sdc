@@ -6,13 +6,16 @@ if {$mode ni {func shift}} {
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # Clocks
+# A speed grade's functional file sets clk_func_period before it sources this one; the
+# variable serves that one read only.
 if {$mode eq "func"} {
-    set clk_period 10.937
+    set clk_period [expr {[info exists clk_func_period] ? $clk_func_period : 10.937}]
     set pclk_period 20.0
 } else {
     set clk_period 40.0
     set pclk_period 40.0
 }
+unset -nocomplain clk_func_period
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 0.33 [get_clocks clk]

@@ -4,7 +4,8 @@ set database $build_dir/scan_stitch.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }
-if {[info exists ::env(CHECK_MODE)]} {
+# The functional mode is the level's own file (a speed grade has its own period), shift the block's
+if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne "func"} {
     set sdc_file constraints/ici_$::env(CHECK_MODE).sdc
 }
 if {[info exists ::env(CHECK_SDC)]} {
