@@ -164,6 +164,36 @@ foreach gate $macro_gates {
 }
 estimate_parasitics -placement
 
+# Tree cells that the move left without loads, where a level's back-end settings ask for it
+# (remove_loadless_tree_cells). A cell goes when its output net reaches no pin and no port,
+# and the cells above it are looked at again.
+proc loadless_tree_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_tree_cell $inst]} continue
+        set net [output_net $inst]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[llength [$net getBTerms]] == 0 &&
+            [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : 1} }]] == 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+if {[info exists remove_loadless_tree_cells] && $remove_loadless_tree_cells} {
+    set removed {}
+    while {[llength [set loadless [loadless_tree_cells]]]} {
+        foreach inst $loadless {
+            set net [output_net $inst]
+            lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "loadless tree cells removed: [llength $removed] [join $removed {, }]"
+    estimate_parasitics -placement
+}
+
 # A derivative's own balancing of clock-gate subtrees, where its back-end settings define one
 if {[llength [info procs balance_gate_subtrees]]} {
     balance_gate_subtrees

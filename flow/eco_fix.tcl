@@ -22,7 +22,13 @@ set limits [expr {[file size $reports/eco_limits_before.txt] > 0}]
 set added 0
 set changed 0
 set touched {}
-if {[worst max] >= 0 && [worst min] >= 0 && !$limits} {
+# A level that states routed_hold_margin repairs hold on every endpoint under that margin, in every
+# build, and not only once some endpoint is below zero.
+set hold_floor [expr {[info exists routed_hold_margin] ? $routed_hold_margin : 0}]
+set eco_hold_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
+set hold_before [worst min]
+set hold_cells 0
+if {[worst max] >= 0 && $hold_before >= $hold_floor && !$limits} {
     puts "eco: nothing to fix on the routed database"
 } else {
     set placed [dict create]
@@ -38,7 +44,7 @@ if {[worst max] >= 0 && [worst min] >= 0 && !$limits} {
     if {[worst max] < 0} {
         repair_timing -setup -setup_margin 0 -skip_pin_swap
     }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
 
     # Wires of every net whose pins were added, resized or moved are routed again.
@@ -47,6 +53,7 @@ if {[worst max] >= 0 && [worst min] >= 0 && !$limits} {
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         if {![dict exists $placed $name]} {
             incr added
+            if {[string match *dlygate* [[$inst getMaster] getName]] || [string match hold* $name]} { incr hold_cells }
         } elseif {[dict get $placed $name] ne $now} {
             incr changed
         } else {
@@ -79,5 +86,10 @@ set report [open $reports/eco_cells.txt w]
 puts $report "added_cells $added"
 puts $report "changed_cells $changed"
 puts $report "rerouted_nets [llength $touched]"
+if {[info exists routed_hold_margin]} {
+    puts $report "hold_margin $routed_hold_margin"
+    puts $report "hold_worst_before [format %.3f $hold_before]"
+    puts $report "hold_cells $hold_cells"
+}
 close $report
 save_stage eco_fix
