@@ -155,6 +155,7 @@ unit:
 	sh tests/unit/derivative/run.sh
 	sh tests/unit/subtract/run.sh
 	sh tests/unit/output/run.sh
+	sh tests/unit/output_fifo/run.sh
 	sh tests/unit/eq_in/run.sh
 	$(MAKE) -C tests/unit/control all
 
@@ -232,3 +233,6 @@ include lp/lp.mk
 
 # Compact derivative, the low-power function in a smaller outline
 include compact/compact.mk
+
+# Faster speed grade at 9.114 ns, a drop-in for the compact derivative
+include fast/fast.mk

@@ -71,6 +71,13 @@ $(COMPACT_CHECKS): ECO_REVISION_DIR = $(COMPACT_DIR)
 $(COMPACT_CHECKS): ECO_DESIGN = $(COMPACT_DESIGN)
 $(COMPACT_CHECKS): ECO_IDENTIFIER = 49434904
 
+# Faster speed grade: the same function at 9.114 ns with its own ID; its design file gives the period
+FAST_CHECKS := fast-four-state fast-check-iteration fast-check-topmetal2
+.PHONY: $(FAST_CHECKS)
+$(FAST_CHECKS): ECO_REVISION_DIR = $(FAST_DIR)
+$(FAST_CHECKS): ECO_DESIGN = $(FAST_DESIGN)
+$(FAST_CHECKS): ECO_IDENTIFIER = 49434905
+
 $(ECO_ID_CHECKS): ECO_REVISION_DIR = $(ECO_ID_DIR)
 $(ECO_ID_CHECKS): ECO_DESIGN = $(ECO_ID_DESIGN)
 $(ECO_ID_CHECKS): ECO_START_NETLIST = $(ECO_DIR)/final.v
@@ -93,13 +100,13 @@ eco-scan-shift eco-id-scan-shift:
 # THRESHOLD (0x01C) must read 0 after reset, and ID (0x000) the revision's own value
 ECO_RESET_REGISTERS ?= 01C=0 000=$(ECO_IDENTIFIER)
 
-eco-four-state eco-id-four-state lp-four-state compact-four-state:
+eco-four-state eco-id-four-state lp-four-state compact-four-state fast-four-state:
 	python3 scripts/four_state/run.py --design $(ECO_DESIGN) --build $(ECO_CHECKS_OUT)_four_state \
 	    $(addprefix --replace ,$(ECO_FOUR_STATE_REPLACE)) $(addprefix --register ,$(ECO_RESET_REGISTERS)) \
 	    --simulator "$(CHECK_SIMULATION)"
 
 # Once with the cases' own THRESHOLD of 0, once with the threshold cases in both runs
-eco-check-iteration eco-id-check-iteration lp-check-iteration compact-check-iteration:
+eco-check-iteration eco-id-check-iteration lp-check-iteration compact-check-iteration fast-check-iteration:
 	status=0; \
 	python3 scripts/check_iteration.py --design $(ECO_DESIGN) --build $(ECO_CHECKS_OUT)_iteration \
 	    $(if $(ECO_ITERATION_LOGS),$(addprefix --log ,$(ECO_ITERATION_LOGS)),--simulator "$(CHECK_SIMULATION)") || status=1; \
@@ -109,7 +116,7 @@ eco-check-iteration eco-id-check-iteration lp-check-iteration compact-check-iter
 	exit $$status
 
 # The GDS is merged from the DEF in a step of its own, so an older one is stale
-eco-check-topmetal2 eco-id-check-topmetal2 lp-check-topmetal2 compact-check-topmetal2:
+eco-check-topmetal2 eco-id-check-topmetal2 lp-check-topmetal2 compact-check-topmetal2 fast-check-topmetal2:
 	@test $(ECO_GDS) -nt $(ECO_DEF) || \
 	    { echo "check topmetal2: $(ECO_GDS) is missing or older than $(ECO_DEF)"; echo "FAIL: check topmetal2"; exit 1; }
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(ECO_GDS)
