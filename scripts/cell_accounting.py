@@ -29,6 +29,7 @@ PLACED = [
     ("sram_repeater", "SRAM clock branch drivers and repeaters (``MACRO_clock_repeaterN``)", "implementation"),
     ("sram_delay", "SRAM clock branch balancing delays (``MACRO_delayN``)", "implementation"),
     ("tree_delay", "register tree balancing delays at the root (``tree_delayN``)", "implementation"),
+    ("gate_balance", "delays ahead of balanced clock gates (``GATE_balanceN``)", "implementation"),
     ("hold", "hold cells (``hold``)", "implementation"),
     ("slew", "repair buffers for slew (``load_slew``)", "implementation"),
     ("capacitance", "repair buffers for capacitance (``max_cap``)", "implementation"),
@@ -41,6 +42,9 @@ PLACED = [
     ("macro_diode", "antenna diodes at macro pins (``macro_diode``)", "implementation"),
     ("antenna_repair", "antenna diodes of antenna repair (``ANTENNA_``)", "implementation"),
 ]
+
+# Categories and log steps that only some levels have, left out where empty
+OPTIONAL = {"gate_balance", "loadless tree cells"}
 
 # Cells that the placed count leaves out
 EXCLUDED = [
@@ -89,6 +93,7 @@ LOG_STEPS = [
     ("detail_place", "hold repair", REPAIR_HOLD),
     ("cts", "port buffers", [("inserted", r"^port buffers: (\d+)")]),
     ("cts", "clock_tree_synthesis", [("inserted", r"CTS-0018\]\s+Created (\d+) clock buffers")]),
+    ("cts", "loadless tree cells", [("removed", r"^loadless tree cells removed: (\d+)")]),
     ("cts", "repair_clock_nets", [("long wires", r"RSZ-0047\] Found (\d+) long wires"),
                                   ("inserted", r"RSZ-0048\] Inserted (\d+) buffers in")]),
     ("repair_timing", "repair_design", REPAIR_DESIGN),
@@ -244,6 +249,9 @@ def classify_added(name, master, lef_class, final, synth, macros, on_clock):
         return "sram_delay"
     if re.match(r"tree_delay\d+$", name):
         return "tree_delay"
+    balance = re.match(r"(.+)_balance\d+$", name)
+    if balance and "gcp" in synth.get(balance.group(1), "") and on_clock:
+        return "gate_balance"
     if re.match(r"wire\d+$", name):
         return "clock_wire" if on_clock else "long_wire"
     if re.match(r"hold\d+$", name):
@@ -354,8 +362,9 @@ def checks(counts, figures, synth_cells, placed):
         ("remove_buffers (log) = synthesis buffers taken out (names)",
          log_total(figures, "remove_buffers", "removed"), counts["removed_buffer"]),
         ("port buffers (log) = port buffers (names)", log_total(figures, "port buffers", "inserted"), counts["port_buffer"]),
-        ("clock buffers created (log) = clock tree cells (names)",
-         log_total(figures, "clock_tree_synthesis", "inserted"), counts["clock_buffer"] + counts["clock_inverter"]),
+        ("clock buffers created less loadless ones removed (log) = clock tree cells (names)",
+         log_total(figures, "clock_tree_synthesis", "inserted") - log_total(figures, "loadless tree cells", "removed"),
+         counts["clock_buffer"] + counts["clock_inverter"]),
         ("repair_clock_nets buffers (log) = clock wire repeaters (names)",
          log_total(figures, "repair_clock_nets", "inserted"), counts["clock_wire"]),
         ("repair and hold buffers inserted less those removed by setup repair (logs) = "
@@ -442,7 +451,8 @@ def main():
     # Tables
     synth_file = os.path.basename(synth_path)
     def_file = os.path.basename(def_path)
-    placed_rows = [[label, number(counts[key]), kind] for key, label, kind in PLACED]
+    placed_rows = [[label, number(counts[key]), kind] for key, label, kind in PLACED
+                   if counts[key] or key not in OPTIONAL]
     placed_rows[1][0] += f", {resized_flops:,} of them resized later"
     placed_rows.append(["placed cells (sum of the rows above)", number(placed), ""])
     placed_rows += [[label, number(counts[key]), kind] for key, label, kind in EXCLUDED]
@@ -476,8 +486,12 @@ def main():
             writer = csv.writer(output)
             writer.writerow(["source", "stage", "category", "cells", "kind"])
             for key, label, kind in PLACED + EXCLUDED + REMOVED:
+                if key in OPTIONAL and not counts[key]:
+                    continue
                 writer.writerow(["names", "", label.replace("``", ""), -counts[key] if key.startswith("removed") else counts[key], kind])
             for (stage, step, column), value in figures.items():
+                if step in OPTIONAL and not value:
+                    continue
                 writer.writerow(["logs", stage, f"{step}: {column}", value, ""])
 
     # Checks
