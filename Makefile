@@ -26,6 +26,10 @@ export SYNTH_RTL := $(RTL)
 export SYNTH_SDC := $(SDC)
 export SYNTH_NETLIST := $(FLOW_DIR)/synth.v
 
+# Whole runs that go side by side take the layouts as built (LAYOUTS_BUILT=1), so that no
+# two makes bring the same stage up to date at once
+unless_built = $(if $(LAYOUTS_BUILT),,$(1))
+
 include tools/tools.mk
 include scripts/checks.mk
 
@@ -124,7 +128,7 @@ check-grid-frozen: $$(GRID_BASE_DEF) $$(addsuffix /final.def,$$(GRID_FROZEN_DIRS
 	done; exit $$status
 
 # The final netlist of every revision, for make signoff
-EQ_PORT_FINAL_DIRS ?= $(FLOW_DIR) $(ECO_DIR) $(ECO_ID_DIR) $(LP_DIR) $(COMPACT_DIR)
+EQ_PORT_FINAL_DIRS ?= $(FLOW_DIR) $(ECO_DIR) $(ECO_ID_DIR) $(LP_DIR) $(COMPACT_DIR) $(FAST_DIR)
 
 check-eq-port-final:
 	$(MAKE) --no-print-directory check-eq-port EQ_PORT_NETLISTS="$(addsuffix /final.v,$(EQ_PORT_FINAL_DIRS))"
@@ -161,21 +165,29 @@ unit:
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then
 # the project's own checks of what the command does not measure
-SIGNOFF_STEPS ?= signoff-run check-floorplan scan-shift four-state check-iteration check-topmetal2 \
-    eco-proof eco-signoff eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration eco-check-topmetal2 \
-    eco-id-proof eco-id-signoff eco-id-check-floorplan eco-id-scan-shift eco-id-four-state eco-id-check-iteration \
+SIGNOFF_STEPS ?= layouts signoff-run+eco-signoff eco-id-signoff+lp-signoff+compact-signoff fast-signoff \
+    check-floorplan scan-shift four-state check-iteration check-topmetal2 \
+    eco-proof eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration eco-check-topmetal2 \
+    eco-id-proof eco-id-check-floorplan eco-id-scan-shift eco-id-four-state eco-id-check-iteration \
     eco-id-check-topmetal2 eco-id-touched \
-    lp-proof lp-gate-proof lp-signoff lp-check-floorplan lp-scan-shift lp-four-state lp-check-iteration lp-check-topmetal2 \
+    lp-proof lp-gate-proof lp-check-floorplan lp-scan-shift lp-four-state lp-check-iteration lp-check-topmetal2 \
     lp-clock-tree lp-power-table lp-reports \
-    compact-proof compact-gate-proof compact-signoff compact-check-floorplan compact-scan-shift compact-four-state \
+    compact-proof compact-gate-proof compact-check-floorplan compact-scan-shift compact-four-state \
     compact-check-iteration compact-check-topmetal2 compact-clock-tree compact-power-table compact-reports compact-congestion \
+    fast-proof fast-gate-proof fast-check-floorplan fast-check-grid fast-clock-loads fast-scan-shift fast-four-state \
+    fast-check-iteration fast-check-topmetal2 fast-clock-tree fast-power-table fast-reports fast-endpoints fast-congestion \
     check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
+
+# Every revision's layout to GDS and parasitics, before the whole runs
+.PHONY: layouts
+layouts: final eco-final eco-id-final lp-final compact-final fast-final
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 # Worst paths of every whole run: five setup paths of func at the slow corner, the worst hold path of each mode at the fast one
-PATH_EXCERPT_RUNS ?= $(SIGNOFF_OUT)/whole $(ECO_DIR)/signoff $(ECO_ID_DIR)/signoff $(LP_DIR)/signoff $(COMPACT_DIR)/signoff
+PATH_EXCERPT_RUNS ?= $(SIGNOFF_OUT)/whole $(ECO_DIR)/signoff $(ECO_ID_DIR)/signoff $(LP_DIR)/signoff $(COMPACT_DIR)/signoff \
+    $(FAST_DIR)/signoff
 
 path-excerpts:
 	@status=0; for run in $(PATH_EXCERPT_RUNS); do \
@@ -200,10 +212,12 @@ power-table:
 	@cat $(POWER_RUN)/power_table.rst
 
 # The released revisions are held to their rows of runs/signoff.csv, and make
-# signoff records the figures of the compact derivative (COMPACT_SIGNOFF_RECORD).
+# signoff records the figures of the speed grade (FAST_SIGNOFF_RECORD). It runs
+# alone, so that no other run reads the file while it is written.
 # SIGNOFF_RECORD=--record renews the base and the release 1.0 ECO revision, and
-# ECO_ID_SIGNOFF_RECORD=--record the release 1.1 one and LP_SIGNOFF_RECORD=--record the
-# release 2.0 derivative, after a change that moves them.
+# ECO_ID_SIGNOFF_RECORD=--record the release 1.1 one, LP_SIGNOFF_RECORD=--record the
+# release 2.0 derivative and COMPACT_SIGNOFF_RECORD=--record the release 3.0 one,
+# after a change that moves them.
 SIGNOFF_RECORD ?=
 ECO_ID_SIGNOFF_RECORD ?=
 
@@ -211,8 +225,12 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/whole $(SIGNOFF_RECORD)
 
 # Continuous integration: every step runs, and the count of failures decides
-CI_STEPS ?= cases-check unit bench mutants coverage ci-flow equivalence early check-eq-port check-floorplan scan-shift four-state check-iteration \
-    lp-bench lp-gate-proof compact-bench compact-ci-flow compact-early compact-check-floorplan-placed
+# The release 2.0 and 3.0 derivatives' benches and the compact derivative's early run moved to
+# make signoff, whose whole runs hold them, to keep CI near 20 minutes; the compact layout is built
+# to GDS here all the same, because the speed grade takes its pins from it.
+CI_STEPS ?= cases-check unit bench+fast-bench mutants coverage ci-flow equivalence early check-eq-port check-floorplan \
+    scan-shift four-state check-iteration lp-gate-proof compact-ci-flow compact-check-floorplan-placed \
+    fast-ci-flow fast-early fast-check-floorplan-placed fast-grid-placed
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)

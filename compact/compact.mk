@@ -88,10 +88,10 @@ compact-gate-proof: compact-synth
 compact-bench: compact-rtl
 	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/compact_bench
 
-# Whole sign-off of the derivative, recorded
-COMPACT_SIGNOFF_RECORD ?= --record
+# Whole sign-off of the derivative, held to its row of runs/signoff.csv since release 3.0
+COMPACT_SIGNOFF_RECORD ?=
 
-compact-signoff: compact-final
+compact-signoff: $(call unless_built,compact-final)
 	signoff run $(COMPACT_CONFIG) --out $(COMPACT_DIR)/signoff $(COMPACT_SIGNOFF_RECORD)
 
 # Own checks. These read what make compact-final left and build nothing.

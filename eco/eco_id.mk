@@ -111,5 +111,5 @@ eco-id-proof: $(ECO_ID_DIR)/final.v $(ECO_ID_SRC)/patched
 	FLOW_DIR=$(ECO_ID_DIR) SYNTH_RTL="$(ECO_ID_RTL)" $(EQUIVALENCE) $(ECO_ID_DIR)/final.v
 
 # Whole sign-off of the third revision
-eco-id-signoff: eco-id-final
+eco-id-signoff: $(call unless_built,eco-id-final)
 	signoff run signoff/ici_eco_id.toml --out $(ECO_ID_DIR)/signoff $(ECO_ID_SIGNOFF_RECORD)

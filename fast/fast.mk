@@ -106,7 +106,7 @@ fast-bench: fast-rtl
 # Whole sign-off of the speed grade, recorded
 FAST_SIGNOFF_RECORD ?= --record
 
-fast-signoff: fast-final
+fast-signoff: $(call unless_built,fast-final)
 	signoff run $(FAST_CONFIG) --out $(FAST_DIR)/signoff $(FAST_SIGNOFF_RECORD)
 
 # Own checks. These read what make fast-final left and build nothing.

@@ -85,7 +85,7 @@ lp-bench: lp-rtl
 # Whole sign-off of the derivative, held to its row of runs/signoff.csv since release 2.0
 LP_SIGNOFF_RECORD ?=
 
-lp-signoff: lp-final
+lp-signoff: $(call unless_built,lp-final)
 	signoff run signoff/ici_lp.toml --out $(LP_DIR)/signoff $(LP_SIGNOFF_RECORD)
 
 # Own checks. These read what make lp-final left and build nothing. The spare
