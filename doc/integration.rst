@@ -2,8 +2,9 @@ Integration notes
 =================
 
 Ottrelite-ICI is delivered as a hard block for the top level of the
-demodulator, in five revisions. The first four have the same outline, pins
-and supply pins; the fifth has an outline, pins and supply pins of its own.
+demodulator, in six revisions. The first four have the same outline, pins
+and supply pins; the fifth and sixth share an outline, pins and supply pins
+of their own.
 The base revision is the frozen design. The ECO revision of release 1.0 adds
 the CSI threshold of ``eco.rst`` and is built on the routed base. The base
 and an ECO revision are both delivered because the ECO waits for the field
@@ -17,8 +18,10 @@ TopMetal1 supply straps are the same. The compact derivative of release 3.0
 has the low-power derivative's function with its own ID, laid out from
 synthesis in a cost-down chip's slot of 6.76 mm2. It is a new tapeout: its
 outline, pins, pin order and supply pins are new, with the same ports, pin
-sides and pin layers. This page lists what the top level has to do for the
-block to work as specified.
+sides and pin layers. The faster speed grade of release 4.0 has the compact
+derivative's function with its own ID and ``clk`` at 9.114 ns (109.71 MHz),
+laid out again from synthesis, and drops in for the compact derivative. This
+page lists what the top level has to do for the block to work as specified.
 
 Revisions
 ---------
@@ -32,6 +35,7 @@ Revisions
      - ECO, release 1.1
      - low-power derivative, release 2.0
      - compact derivative, release 3.0
+     - faster speed grade, release 4.0
    * - source
      - RTL in ``rtl/``
      - ``eco/threshold.patch`` on a copy of the RTL in ``build/eco/src/``
@@ -41,6 +45,8 @@ Revisions
        ``build/lp/src/``
      - as release 2.0 with ``compact/id.patch`` before ``lp/power.patch``,
        in ``build/compact/src/``
+     - as release 3.0 with ``fast/id.patch`` and ``fast/pipeline.patch``
+       before ``lp/power.patch``, in ``build/fast/src/``
    * - layout
      - the scripts in ``flow/``, built in ``build/flow/``
      - ``eco/eco_layout.tcl`` on the routed base, built in ``build/eco/``
@@ -51,21 +57,27 @@ Revisions
      - the scripts in ``flow/`` from synthesis, with the settings and pin
        script of ``compact/`` and the spares of ``lp/``, built in
        ``build/compact/``
+     - the scripts in ``flow/`` from synthesis at 9.114 ns, with the
+       settings of ``compact/`` and ``fast/``, the pins of release 3.0's
+       DEF and the spares of ``lp/``, built in ``build/fast/``
    * - hand-off views
      - ``build/flow/handoff/``
      - ``build/eco/handoff/``
      - ``build/eco_id/handoff/``
      - ``build/lp/handoff/``
      - ``build/compact/handoff/``
+     - ``build/fast/handoff/``
    * - sign-off configuration
      - ``signoff/ici.toml`` (SIGNOFF PASS in runs 05 and 06)
      - ``signoff/ici_eco.toml`` (SIGNOFF PASS in runs 05 and 06)
      - ``signoff/ici_eco_id.toml`` (``runs/07_id_eco.rst``)
      - ``signoff/ici_lp.toml`` (``runs/08_low_power.rst``)
      - ``signoff/ici_compact.toml`` (``runs/09_compact.rst``)
+     - ``signoff/ici_fast.toml`` (``runs/10_fast.rst``)
    * - offset 0x01C
      - not a register, any access completes with PSLVERR
      - THRESHOLD, RW, reset 0, [7:0] CSI threshold (unsigned)
+     - THRESHOLD, as release 1.0
      - THRESHOLD, as release 1.0
      - THRESHOLD, as release 1.0
      - THRESHOLD, as release 1.0
@@ -75,12 +87,21 @@ Revisions
      - 0x49434902
      - 0x49434903
      - 0x49434904
+     - 0x49434905
+   * - ``clk`` period
+     - 10.937 ns
+     - 10.937 ns
+     - 10.937 ns
+     - 10.937 ns
+     - 10.937 ns
+     - 9.114 ns
    * - outline (die)
      - 4,371.84 x 2,196.18 um
      - as the base
      - as the base
      - as the base
      - 3,930.24 x 1,719.90 um
+     - as the compact derivative
    * - cells
      -
      - 169 added to the base (159 gates and 10 flops), none moved
@@ -89,10 +110,13 @@ Revisions
        them
      - a layout of its own, with the twiddle tables unturned in the work
        street
+     - a layout of its own, with the twelve macros where release 3.0 has
+       them
 
 The ports, pins, pin order and outline are the same in the first four
 revisions. The compact derivative has the same ports, on the same sides and
-layers, in its own places (see Compact derivative below).
+layers, in its own places (see Compact derivative below), and the faster
+speed grade has exactly the compact derivative's.
 ``make check-handoff`` compares the views of both ECO revisions with those
 of the base, and the frozen check of each ECO revision holds them, with the
 TopMetal1 grid, to its start (the base for release 1.0, the release 1.0 ECO
@@ -168,6 +192,57 @@ Its eight scan chains hold 999, 1,001, 997, 1,001, 1,001, 1,001 and 998 flops
 on ``clk`` and 89 on ``pclk``, its 22 spare flops included; the shift is as
 for the other revisions (see Scan). Its figures are in ``runs/09_compact.rst``.
 
+Faster speed grade
+------------------
+
+The faster speed grade is a drop-in for the compact derivative. Its outline,
+macro places and orientations, signal pins, pin order and TopMetal1 supply
+pins are those of the compact derivative's final DEF, and the frozen check
+of its sign-off holds pins, pin order, outline, ports and TopMetal1 to that
+DEF, so the compact derivative's pin table above holds for it too. Only the
+clock differs for the top level: ``clk`` runs at 9.114 ns (109.71 MHz), with
+the same uncertainty, OCV, port budgets in nanoseconds, modes and ``pclk``.
+
+The SRAMs lead the registers by 1.75 ns at the slow corner, against 1.3 ns,
+and the register trunk is delayed to give that lead, so every register of
+``clk`` arrives later than in the compact derivative. The top level must
+balance its clock tree to these figures, from the routed trees of run 10
+(``make fast-clock-tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` to the registers, mean (range)
+     - compact derivative, release 3.0
+     - faster speed grade, release 4.0
+     - change
+   * - slow corner (1.08 V, 125 C)
+     - 2.671 ns (2.563 to 2.825)
+     - 3.232 ns (3.158 to 3.359)
+     - +0.561 ns
+   * - fast corner (1.32 V, -40 C)
+     - 1.176 ns (1.115 to 1.224)
+     - 1.425 ns (1.391 to 1.470)
+     - +0.249 ns
+   * - ``pclk``, slow and fast
+     - 0.825 ns, 0.361 ns
+     - 0.833 ns, 0.364 ns
+     - +0.008 ns, +0.003 ns
+
+The port budgets count from the mean register arrival and not from the
+``clk`` pin, and the Liberty models give every arc from the pin with the
+latency in it. In the slow models ``clk`` to ``eq_ready`` takes 3.90 ns
+against 3.42 ns in the compact derivative, and the inputs' setup and hold
+move with it. The chip should drive the block's ``clk`` pin earlier by the
+change in the table, so that the registers inside see the clock when the
+neighbours' do and the budgets hold as signed off.
+
+The RTL differs from the compact derivative's in one place. The output FIFO
+prepares its next word without ``dm_ready``, which only selects and enables
+the output word, so ``dm_ready`` drives one gate level into the block. The
+demapper stream behaves exactly as before, cycle by cycle, and every other
+register and port behaves as in the compact derivative.
+
 Hand-off views
 --------------
 
@@ -232,7 +307,8 @@ mode.
 Clocks and resets
 -----------------
 
-``clk`` runs at 91.43 MHz and ``pclk`` at 50 MHz with no phase relation. Both
+``clk`` runs at 91.43 MHz (109.71 MHz in the faster speed grade) and ``pclk``
+at 50 MHz with no phase relation. Both
 resets may be asserted at any time, alone or together, and must stay low for
 at least 160 ns. The block synchronizes them itself. A reset of one domain
 alone leaves the other running.
@@ -271,7 +347,7 @@ Ports and timing
 
 The views assume the budgets that the neighbours were given, with the driver
 of each input and the load of each output below. All minimum delays are 0,
-and all four revisions have the same budgets.
+and all six revisions have the same budgets in nanoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -384,6 +460,16 @@ not run on it. The rows are filled with plain filler cells
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and no decap cells. The metal fill
 of the chip must cover the block, and the density check on the chip GDS is
 the first to include it.
+
+The five revisions of releases 1.0 to 3.0 each hold one clock tree buffer
+that drives nothing: ``clkbuf_leaf_0_clk`` (``sg13g2_buf_8``) in the base
+and both ECO revisions, ``clkbuf_leaf_1_clk`` (``sg13g2_buf_2``) in the
+low-power derivative and ``clkbuf_leaf_0_clk`` (``sg13g2_buf_16``) in the
+compact derivative. Each was left without loads when the macro clock gates
+were moved to the root, and it stays because those revisions are delivered
+as they are. It adds only its input load on the root and its leakage, and the
+sign-off runs include it. The faster speed grade's tree stage removes such
+cells, and ``make fast-clock-loads`` finds none in its final netlist.
 
 The macro LEFs state no antenna values, so the flow places an
 ``sg13g2_antennanp`` diode beside each SRAM input and each gate that an SRAM

@@ -25,7 +25,7 @@ Ports
      - 1
      -
      - south
-     - main clock, 91.43 MHz
+     - main clock, 91.43 MHz (109.71 MHz in the faster speed grade)
    * - ``pclk``
      - in
      - 1
@@ -265,9 +265,10 @@ PSLVERR, read 0 and change nothing.
 ID
 ~~
 
-The block is delivered in five revisions. The two ECO revisions and the two
-derivatives add the THRESHOLD register at 0x01C (``eco.rst``), and the base
-answers an access to that offset as to any other unlisted one.
+The block is delivered in six revisions. The two ECO revisions, the two
+derivatives and the speed grade add the THRESHOLD register at 0x01C
+(``eco.rst``), and the base answers an access to that offset as to any other
+unlisted one.
 
 .. list-table::
    :header-rows: 1
@@ -296,10 +297,17 @@ answers an access to that offset as to any other unlisted one.
      - 3.0
      - 0x49434904
      - THRESHOLD
+   * - faster speed grade
+     - 4.0
+     - 0x49434905
+     - THRESHOLD
 
-Software tells the five apart by reading ID and, where ID is 0x49434901,
+Software tells the six apart by reading ID and, where ID is 0x49434901,
 by reading 0x01C:
 
+- 0x49434905: the faster speed grade of release 4.0, the compact
+  derivative's function with ``clk`` at 9.114 ns. Every register and port
+  behaves as in the compact derivative.
 - 0x49434904: the compact derivative of release 3.0, the low-power
   derivative's function in a smaller outline. Every register and port
   behaves as in the low-power derivative.

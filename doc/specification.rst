@@ -773,6 +773,65 @@ demapper's ``dm_valid``, ``dm_ready``, ``dm_data[0]`` to ``[41]``; in the
 channel the scan ports, BIST, ``clk`` with ``rst_n``, ``pclk`` with
 ``presetn``, and APB. The pin order is a hand-off view (``ici_pins.txt``).
 
+Faster speed grade
+~~~~~~~~~~~~~~~~~~
+
+The faster speed grade (release 4.0, ``ici_fast``) clocks ``clk`` at
+9.114 ns, 109.71 MHz, twelve times the 64/7 MHz sample rate. It has the
+compact derivative's function with ID 0x49434905 and one RTL change, and it
+drops in for the compact derivative: outline, macro places and orientations,
+pins, pin order and TopMetal1 supply pins are taken from that revision's
+final DEF. The layout is built again from synthesis at the new period with
+the compact derivative's settings and a few of its own (``fast/``).
+
+The port budgets stay in nanoseconds, because the neighbours' memories and
+logic set them. What the faster clock leaves inside the block is this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 10.937 ns
+     - 9.114 ns
+   * - equalizer inputs and ``eq_ready``, 7.1 ns outside
+     - 3.51 ns
+     - 1.68 ns
+   * - ``dm_ready`` in, 4.4 ns outside
+     - 6.21 ns
+     - 4.38 ns
+   * - ``dm_valid`` and ``dm_data`` out, 4.9 ns outside
+     - 5.71 ns
+     - 3.88 ns
+   * - BIST ports, 5.5 ns outside
+     - 5.11 ns
+     - 3.28 ns
+
+Each figure is the period less the outside delay and the 0.33 ns setup
+uncertainty, counted from the mean register arrival.
+
+The buffer macros read in 9.52 ns at the slow corner with 5% OCV, so their
+capture registers need the SRAM clock advance. The speed grade takes it from
+1.3 to 1.75 ns. The register trunk is delayed behind the point where the
+SRAM branches leave the root, so the registers arrive later and the ports,
+which are timed against the mean register arrival, keep their budgets. The
+paths into the macros pay for the larger advance, and they had 3.46 ns and
+more at 10.937 ns. On the routed speed grade the macros lead the mean
+register arrival by 1.72 to 1.86 ns at the slow corner and by 0.75 to 0.80 ns
+at the fast one (0.51 to 0.57 ns in the compact derivative), well inside the
+fast corner's read time, so the capture registers keep their hold.
+
+In the output FIFO, ``dm_ready`` only selects and enables the output word,
+with the next word and its valid prepared from the storage and the write port
+alone. Every written word goes into the slot at the write pointer, and the
+pointer moves only for a word that is kept, so a word that bypasses the
+storage leaves its slot free. No storage enable then depends on
+``dm_ready``. At 10.937 ns the path from ``dm_ready`` ran through the
+bypass and read selects into the output word, 0.24 ns short of 9.114 ns.
+The demapper stream behaves exactly as before (``tests/unit/output_fifo``
+compares the two FIFOs cycle by cycle), and no other stage changed, so the
+latencies and the 4K iteration (30,266 cycles) are those of the compact
+derivative.
+
 Power grid
 ----------
 
