@@ -11,7 +11,10 @@ and run records). Rows M1 to M5 come from a review of the plan for the
 metal-only ID change of release 1.1, and rows P1 to P5 from a review of the
 plan for the low-power derivative of release 2.0. Rows K1 and K2 come from a
 review of release 2.0, and rows K3 to K6 from a review of the plan for the
-compact derivative of release 3.0.
+compact derivative of release 3.0. Rows F1 to F3 come from a review of
+release 3.0, and rows F4 and F5 from a review of the plan for the faster
+speed grade of release 4.0, which recomputed its budgets and found no
+serious fault.
 
 .. list-table::
    :header-rows: 1
@@ -426,3 +429,59 @@ compact derivative of release 3.0.
        tried, from 504 um of street down to 383 um, and every trial is
        kept as a settings file in ``compact/trials/``.
      - the record of outlines tried in ``runs/09_compact.rst``
+   * - F1
+     - A clock buffer drives nothing: ``clkbuf_leaf_0_clk``
+       (``sg13g2_buf_16``) stays on the ``clk`` root with no load in every
+       revision's final netlist once the macro gates move to the root.
+     - low
+     - The speed grade's clock tree stage removes every tree cell that the
+       move leaves without loads, and the cells above it that then have
+       none (``remove_loadless_tree_cells``; one ``sg13g2_buf_4`` in run
+       10). The released revisions keep theirs, and the integration notes
+       name them: ``sg13g2_buf_8`` in the base and both ECO revisions,
+       ``sg13g2_buf_2`` in the low-power derivative, ``sg13g2_buf_16`` in
+       the compact derivative.
+     - ``make fast-clock-loads`` (``scripts/check_clock_loads.py``) on the
+       final netlist: none on ``ici_fast``, and seen failing on release
+       3.0's netlist with ``clkbuf_leaf_0_clk``
+   * - F2
+     - Routed hold repair is all or nothing: it runs only when some routed
+       endpoint is below zero and then pads every endpoint under 0.03 ns
+       (0 cells in release 3.0, 398 in release 2.0, 584 in a compact trial
+       set off by one path at -0.004 ns).
+     - medium
+     - The speed grade's routed ECO stage repairs hold on every endpoint
+       under 0.03 ns, the margin of the repair behind the tree, in every
+       build (``routed_hold_margin``), and its report gives the margin, the
+       worst routed hold before repair and the cells it added. In run 10 the
+       repair behind the tree added 382 hold cells and the routed stage 422,
+       with the worst routed hold at -0.001 ns before it.
+     - ``build/fast/reports/eco_cells.txt``; hold cells by stage in
+       ``runs/10_fast.rst``
+   * - F3
+     - The sequencer state gate's buffer-freed term (mutant 90) survives a
+       release run, because the locked bench never times ``eq_ready``.
+     - low
+     - Stays listed, as for release 3.0 (row K2). The speed grade has the
+       same RTL there and the same extra bench run with the ``eq_ready``
+       checker.
+     - mutant check of ``signoff/ici_fast.toml`` in the whole and release
+       runs (``runs/10_fast.rst``)
+   * - F4
+     - The IR drop at the higher power: release 3.0's 0.033% scales to about
+       0.04% at 9.114 ns, on the same grid.
+     - low
+     - No change to the grid, which is release 3.0's and held to it. The
+       static drop is measured on the speed grade's workload power.
+     - IR check of the whole run, 0.048% on the worst rail
+       (``runs/10_fast.rst``)
+   * - F5
+     - The larger SRAM advance makes every register arrive 0.4 to 0.5 ns
+       later while the ports' timing does not move, so the chip must
+       balance its tree to the new insertion.
+     - medium
+     - The hand-off views carry the new latency in every arc of the Liberty
+       models, and the integration notes give the mean and range of the
+       register arrivals at both corners against release 3.0.
+     - ``make fast-clock-tree`` (one session a corner) and ``make
+       check-handoff`` on the speed grade's views

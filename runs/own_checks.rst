@@ -330,3 +330,40 @@ Checks of the compact derivative
        stuck at 0 (mutant 90)
      - an ``$error`` naming the symbol and the cycles in each; in the
        sign-off mutant check run 90 fails on it
+
+Checks of the faster speed grade
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/check_clock_loads.py`` (``make fast-clock-loads``)
+     - the final netlists of releases 1.0 to 3.0; a netlist with an
+       unparsed statement; a missing file
+     - ``loadless clock tree cell: clkbuf_leaf_0_clk (sg13g2_buf_16)`` in
+       release 3.0 (and one in each earlier revision), FAIL, exit 1; the
+       statement named, exit 1; exit 1
+   * - ``tests/unit/output_fifo`` (``run.sh --mutants``)
+     - six broken copies of the new FIFO: the bypassed word not stored,
+       the output word loaded without ``dm_ready``, valid dropped a cycle
+       late, the write pointer moved by a bypassed word, a full FIFO read
+       as empty, an empty output word filled only with ``dm_ready`` high;
+       and a 100-cycle run that hits no long stall
+     - every mutant fails on all five seeds; ``FAIL ... no long stall``
+   * - ``scripts/ci_steps.sh`` (side-by-side steps)
+     - ``cases-check+no-such-target``
+     - ``ci step no-such-target FAILED``, ``1 passed, 1 failed``, exit 1
+   * - ``scripts/cell_accounting.py``
+     - the speed grade's layout before the gate-balance category and the
+       log step of removed loadless cells were added
+     - ``cells with no category`` (``u_sequencer.u_idle_gate.u_gate_balance0``)
+       and ``clock buffers created ... 1,569 against 1,568``, FAIL, exit 1
+
+The speed grade's pins check (``scripts/check_pins.py`` inside its flow),
+its grid check against release 3.0 (``scripts/check_grid_frozen.py``,
+``make fast-grid-placed`` and ``make fast-check-grid``) and its hand-off
+comparison with release 3.0 (``scripts/check_handoff.py``) are the checks
+that the earlier revisions use, each seen failing above.
