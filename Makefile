@@ -227,10 +227,11 @@ signoff-run:
 # Continuous integration: every step runs, and the count of failures decides
 # The release 2.0 and 3.0 derivatives' benches and the compact derivative's early run moved to
 # make signoff, whose whole runs hold them, to keep CI near 20 minutes; the compact layout is built
-# to GDS here all the same, because the speed grade takes its pins from it.
+# to GDS here all the same, because the speed grade takes its pins from it, and its floorplan check
+# reads the placed DEF that this leaves.
 CI_STEPS ?= cases-check unit bench+fast-bench mutants coverage ci-flow equivalence early check-eq-port check-floorplan \
-    scan-shift four-state check-iteration lp-gate-proof compact-ci-flow compact-check-floorplan-placed \
-    fast-ci-flow fast-early fast-check-floorplan-placed fast-grid-placed
+    scan-shift four-state check-iteration lp-gate-proof compact-ci-flow fast-ci-flow compact-check-floorplan-placed \
+    fast-early fast-check-floorplan-placed fast-grid-placed
 
 ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
