@@ -818,7 +818,11 @@ paths into the macros pay for the larger advance, and they had 3.46 ns and
 more at 10.937 ns. On the routed speed grade the macros lead the mean
 register arrival by 1.72 to 1.86 ns at the slow corner and by 0.75 to 0.80 ns
 at the fast one (0.51 to 0.57 ns in the compact derivative), well inside the
-fast corner's read time, so the capture registers keep their hold.
+fast corner's read time, so the capture registers keep their hold. The
+registers' clock insertion grows with the trunk: the mean arrival of the
+``clk`` registers is 3.23 ns at the slow corner and 1.43 ns at the fast one,
+0.56 and 0.25 ns later than in the compact derivative, and the integration
+notes give the figures that the chip's tree must meet.
 
 In the output FIFO, ``dm_ready`` only selects and enables the output word,
 with the next word and its valid prepared from the storage and the write port

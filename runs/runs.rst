@@ -118,3 +118,17 @@ have ideal clocks and estimated wires.
      - 956,327 (compact, 62,154 placed cells); die 6.76 mm2; power
        19.24 mW
      - ``09_compact.rst``
+   * - 10
+     - faster speed grade from synthesis at 9.114 ns (one flow run, two
+       trials at global route); all six revisions from a clean checkout,
+       whole sign-off PASS; release run of the speed grade
+     - +0.197 (speed grade at 9.114 ns), +1.388 (compact), +1.385 (release
+       2.0 derivative), +1.810 (release 1.x)
+     - 0
+     - +0.094 (speed grade, fast)
+     - 1 Metal2 edge one track over the adjusted capacity, with free
+       tracks left
+     - 0
+     - 968,262 (speed grade, 63,335 placed cells); power 22.89 mW at
+       9.114 ns
+     - ``10_fast.rst``
