@@ -165,7 +165,7 @@ unit:
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then
 # the project's own checks of what the command does not measure
-SIGNOFF_STEPS ?= layouts signoff-run+eco-signoff eco-id-signoff+lp-signoff+compact-signoff fast-signoff \
+SIGNOFF_STEPS ?= layouts signoff-run+eco-signoff eco-id-signoff+lp-signoff compact-signoff fast-signoff \
     check-floorplan scan-shift four-state check-iteration check-topmetal2 \
     eco-proof eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration eco-check-topmetal2 \
     eco-id-proof eco-id-check-floorplan eco-id-scan-shift eco-id-four-state eco-id-check-iteration \
@@ -178,7 +178,9 @@ SIGNOFF_STEPS ?= layouts signoff-run+eco-signoff eco-id-signoff+lp-signoff+compa
     fast-check-iteration fast-check-topmetal2 fast-clock-tree fast-power-table fast-reports fast-endpoints fast-congestion \
     check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
 
-# Every revision's layout to GDS and parasitics, before the whole runs
+# A whole run holds up to 9.5 GB and its DRC step about 10 GB more, so at most two go side by side
+# on this machine's 47 GB (two and a DRC run of the extra rules took 42 GB). Every revision's layout
+# to GDS and parasitics comes first.
 .PHONY: layouts
 layouts: final eco-final eco-id-final lp-final compact-final fast-final
 
