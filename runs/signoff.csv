@@ -66,6 +66,21 @@ ici_eco_id,setup_slack_ns,1.81004
 ici_eco_id,synth_cells,50979
 ici_eco_id,timed_endpoints,45743
 ici_eco_id,wire_length_um,4.33847e+06
+ici_fast,bench_iter_cycles_2k,14188
+ici_fast,bench_iter_cycles_4k,30266
+ici_fast,cell_area_um2,968262
+ici_fast,core_area_um2,6.63627e+06
+ici_fast,die_area_um2,6.75962e+06
+ici_fast,excepted_endpoints,14666
+ici_fast,exceptions,11
+ici_fast,hold_slack_ns,0.094124
+ici_fast,max_delays_ns,49.114
+ici_fast,period_ns,9.114
+ici_fast,power_mw,22.8874
+ici_fast,setup_slack_ns,0.196813
+ici_fast,synth_cells,51463
+ici_fast,timed_endpoints,45808
+ici_fast,wire_length_um,3.944e+06
 ici_lp,bench_iter_cycles_2k,14188
 ici_lp,bench_iter_cycles_4k,30266
 ici_lp,cell_area_um2,961383
