@@ -207,7 +207,8 @@ The SRAMs lead the registers by 1.75 ns at the slow corner, against 1.3 ns,
 and the register trunk is delayed to give that lead, so every register of
 ``clk`` arrives later than in the compact derivative. The top level must
 balance its clock tree to these figures, from the routed trees of run 10
-(``make fast-clock-tree``):
+(``make fast-clock-tree``, one session a corner, and the whole sign-off
+runs):
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +229,10 @@ balance its clock tree to these figures, from the routed trees of run 10
      - 0.825 ns, 0.361 ns
      - 0.833 ns, 0.364 ns
      - +0.008 ns, +0.003 ns
+   * - ``clk`` mean arrival in the sign-off run, slow and fast
+     - 2.620 ns, 1.125 ns
+     - 3.159 ns, 1.376 ns
+     - +0.539 ns, +0.251 ns
 
 The port budgets count from the mean register arrival and not from the
 ``clk`` pin, and the Liberty models give every arc from the pin with the
