@@ -56,8 +56,12 @@ grouped by endpoint). 346 endpoints were negative:
      - +0.143 (``eq_data[2]`` into ``u_eq_in.data_q[2]``), 0
 
 These are the flow's own figures on its nominal extraction; sign-off's
-slow corner takes 1.12 times the wire capacitance. The buffer captures are
-the SRAM reads, 9.52 ns derated against the 1.3 ns advance. The other
+slow corner takes 1.12 times the wire capacitance. The flow reads the buffer
+reads about 0.07 ns worse than the plan's figures (``capture[63]`` of buffer
+2 even: +1.523 ns at 10.937 ns against the plan's +1.597 ns), and most
+capture registers lie within that of each other, so it counts 346 negative
+endpoints where the plan counted 67 under 1.823 ns of slack. The buffer
+captures are the SRAM reads, 9.52 ns derated against the 1.3 ns advance. The other
 groups were mostly repair left at the old period: the ``eq_ready`` path ran
 through a ``sg13g2_buf_1`` slew buffer with 0.73 ns of slew, and the
 multiplier's worst path was 8.67 ns of logic that repair had never been
@@ -91,9 +95,11 @@ the slot at the write pointer, which moves only for a word that is kept, so
 no storage enable depends on ``dm_ready`` either. The output word's worst
 path went to +1.552 ns. A trial without the patch (the same flow at
 9.114 ns, to global route) showed that repair alone would also have closed
-that path, at +0.62 ns against +1.53 ns with it, and that the patch halves
+that path, at +0.62 ns against +1.53 ns with it, and that the patch cuts
 the setup TNS that the repair behind the tree starts from (-30.3 to
--12.8 ns). The patch is kept as asked, for the margin at the ``dm_ready``
+-12.8 ns). The trial's worst path elsewhere was even a little better at
+global route (+0.175 against +0.090 ns), as placement and repair fell
+differently. The patch is kept as asked, for the margin at the ``dm_ready``
 port. The demapper stream is unchanged cycle by cycle:
 ``tests/unit/output_fifo`` drives release 3.0's FIFO and the new one from
 one random stimulus (five seeds of 60,000 cycles with bypass writes, writes
@@ -101,9 +107,10 @@ while stalled, the full FIFO, long stalls and back-to-back transfers) and
 compares ``dm_valid`` and ``dm_data`` every cycle, and six broken copies
 each fail it.
 
-Everything else was left to synthesis and repair at the new period. No
-other path fell short at placement, global route or sign-off, so no other
-stage was pipelined, and the 4K iteration stays at 30,266 cycles.
+Everything else was left to synthesis and repair at the new period. After
+the repair behind the tree no other path fell short, at global route, on
+the routed database or at sign-off, so no other stage was pipelined, and
+the 4K iteration stays at 30,266 cycles.
 
 Clock tree cells without loads. The tree stage now removes the tree cells
 that the move of the macro gates to the root leaves without loads
