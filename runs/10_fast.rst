@@ -334,7 +334,8 @@ caught (survivors 3, 26 and 34, and 90 and 104), lines 99.87% and branches
 the ``eq_ready`` checker, as in release 3.0.
 
 CI (``.ci/run`` on a clean clone of 6886c1f beside the lock, with an empty
-``HOME``) passed 21 of 21 steps in 17 min 41 s.
+``HOME``) passed 21 of 21 steps in 17 min 41 s, and again at 7b97a15 in
+17 min 21 s. The later commits change documents only.
 
 What failed or went unchecked
 -----------------------------
