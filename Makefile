@@ -257,3 +257,6 @@ include compact/compact.mk
 
 # Faster speed grade at 9.114 ns, a drop-in for the compact derivative
 include fast/fast.mk
+
+# Metal-only ECO on the speed grade: weak carriers erased
+include eco/fast_eco.mk

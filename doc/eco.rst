@@ -351,3 +351,59 @@ Against the base the count stays that of release 1.0, 169 cells added of
 the 300 allowed. ``signoff/ici_eco.toml`` is unchanged and still judges the
 release 1.0 ECO revision against the base, and ``make signoff`` runs it
 beside ``signoff/ici_eco_id.toml``.
+
+Weak carriers erased, release 4.1
+---------------------------------
+
+The demodulator of the speed grade's chip wants weak carriers erased at the
+demapper. A carrier whose CSI goes out as zero gives soft bits of no weight,
+so a carrier that the channel has faded is neither trusted nor used to
+cancel its neighbours. The speed grade's base layers are fixed, so the
+change is made in metal on release 4.0's routed database with the spare
+cells of its units, as a seventh revision (``ici_fast_eco``, ID
+0x49434906). The six revisions of release 4.0 stay as they are.
+
+Rule
+~~~~
+
+THRESHOLD gains bit [8], ERASE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x01C
+     - THRESHOLD
+     - RW
+     - 0
+     - [7:0] CSI threshold, unsigned; [8] ERASE; [31:9] ignored on a write,
+       read 0
+
+ERASE is written with THRESHOLD[7:0] by the same access and under the same
+rules. A write is accepted only while STATUS.stopped is 1 and CONTROL.enable
+is 0, a write with partial strobes is refused, ``rst_n`` clears both fields
+and ``presetn`` alone keeps them.
+
+While ERASE is set, every word sent to the demapper whose CSI
+(``dm_data[15:8]``) is below THRESHOLD[7:0] goes out with ``dm_data[15:8]``
+zero. Its Z, class and decision (``dm_data[41:16]`` and ``dm_data[7:0]``)
+are unchanged, and so are the order and timing of ``dm_valid`` and
+``dm_data``. The rule holds in 2K, 4K and 8K. In 2K and 4K, THRESHOLD[7:0]
+also keeps the same carriers out of the cancellation, as in every revision
+since release 1.0. In 8K the canceller passes words through, and only the
+CSI is erased.
+
+With ERASE clear, the ports behave exactly as in release 4.0. A THRESHOLD of
+0 erases nothing, because no CSI is below 0. Software that sets ERASE
+therefore writes THRESHOLD with bit 8 and the threshold together, for
+example 0x118 to erase every carrier with a CSI below 24.
+
+The compare is made as a word leaves the last register of the output
+pipeline for the output FIFO. Because STATUS.stopped rises only after the
+last word has been taken by the demapper, a THRESHOLD write that is
+accepted never meets a word in the output pipeline or the FIFO, and every
+word of the next start is judged against the new value.

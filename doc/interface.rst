@@ -265,8 +265,9 @@ PSLVERR, read 0 and change nothing.
 ID
 ~~
 
-The block is delivered in six revisions. The two ECO revisions, the two
-derivatives and the speed grade add the THRESHOLD register at 0x01C
+The block is delivered in seven revisions. The two ECO revisions, the two
+derivatives and the speed grade with its metal revision add the THRESHOLD
+register at 0x01C
 (``eco.rst``), and the base answers an access to that offset as to any other
 unlisted one.
 
@@ -301,10 +302,17 @@ unlisted one.
      - 4.0
      - 0x49434905
      - THRESHOLD
+   * - speed grade, weak carriers erased
+     - 4.1
+     - 0x49434906
+     - THRESHOLD with ERASE
 
-Software tells the six apart by reading ID and, where ID is 0x49434901,
+Software tells the seven apart by reading ID and, where ID is 0x49434901,
 by reading 0x01C:
 
+- 0x49434906: the metal revision of the faster speed grade (release 4.1).
+  THRESHOLD has bit [8], ERASE (below). Every other register and port
+  behaves as in release 4.0.
 - 0x49434905: the faster speed grade of release 4.0, the compact
   derivative's function with ``clk`` at 9.114 ns. Every register and port
   behaves as in the compact derivative.
@@ -324,6 +332,39 @@ every revision answers 0x01C with PSLVERR, so software must wait until the
 clk-domain registers answer normally, or it will take an ECO revision of
 release 1.0 for the base. The probe must be a read, because a write
 changes THRESHOLD and is refused with PSLVERR while the canceller runs.
+
+THRESHOLD and ERASE
+~~~~~~~~~~~~~~~~~~~
+
+In release 4.1, THRESHOLD holds the CSI threshold in [7:0] and ERASE in
+[8]. Bits [31:9] are ignored on a write and read 0, and both fields reset
+to 0 on ``rst_n`` and keep their value through ``presetn`` alone. While
+ERASE is set, a word whose CSI (``dm_data[15:8]``) is below THRESHOLD[7:0]
+leaves with ``dm_data[15:8]`` zero and every other bit and its timing
+unchanged (``eco.rst``). Earlier revisions read bit 8 as 0 and ignore it
+on a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access or setting
+     - outcome
+   * - write while STATUS.stopped is 1 and CONTROL.enable is 0
+     - both fields take the written value, and every word sent after the
+       next start is judged against it
+   * - write while the canceller runs, or while it is stopping
+     - PSLVERR, both fields keep their value, and the words in flight keep
+       the rule in force
+   * - write with partial strobes
+     - PSLVERR, both fields keep their value
+   * - ERASE set with THRESHOLD[7:0] at 0
+     - no word is erased, so the output is that of ERASE clear
+   * - ERASE set with THRESHOLD[7:0] at 255
+     - every word with a CSI of 254 or less is erased
+   * - accepted write while words of an earlier start are still in the
+       output pipeline or the FIFO
+     - cannot occur, because STATUS.stopped rises only after the demapper
+       has taken the last word, and a write is accepted only then
 
 CONTROL
 ~~~~~~~

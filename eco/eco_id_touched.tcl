@@ -1,4 +1,4 @@
-# Nets of the ID change at one corner: pins, load, slew and the slack of every path through them
+# Nets of a metal-only change at one corner: pins, load, slew and the slack of every path through them
 source flow/backend_settings.tcl
 set folder $::env(TOUCHED_DIR)
 set corner $::env(TOUCHED_CORNER)
@@ -31,7 +31,7 @@ proc worst {paths} {
     format %.3f [get_property [lindex $paths 0] slack]
 }
 
-set lines [list "Nets of the ID change in $folder at the $corner corner (times in ns, capacitance in pF)"]
+set lines [list "Nets of the change in $folder at the $corner corner (times in ns, capacitance in pF)"]
 foreach name $nets {
     set net [get_nets -quiet $name]
     if {$net eq ""} {

@@ -1,0 +1,53 @@
+"""Copy of a layout netlist in which each spare flop that a metal-only ECO used takes the
+instance and output net names of its register in the synthesized netlist, so that the
+equivalence checker pairs the two."""
+import argparse
+import re
+import sys
+
+
+def escaped(name):
+    return name if re.fullmatch(r'[A-Za-z_][A-Za-z0-9_$]*', name) else '\\' + name + ' '
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('changes', help='the ECO stage\'s record, with "rename SPARE REGISTER" lines')
+    parser.add_argument('synth', help='synthesized netlist of the patched RTL')
+    parser.add_argument('netlist', help='layout netlist')
+    args = parser.parse_args()
+
+    renames = []
+    with open(args.changes) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields and fields[0] == 'rename':
+                if len(fields) != 3:
+                    sys.exit(f'rename_spares: cannot read "{line.strip()}"')
+                renames.append((fields[1], fields[2]))
+    if not renames:
+        sys.exit(f'rename_spares: no rename line in {args.changes}')
+
+    synth = open(args.synth).read()
+    text = open(args.netlist).read()
+    for spare, register in renames:
+        found = re.findall(r'\\(' + re.escape(register) + r'\$\S+)\s+\(', synth)
+        if len(found) != 1:
+            sys.exit(f'rename_spares: {len(found)} instances of {register} in {args.synth}, not one')
+        instance = found[0]
+        declaration = re.compile(r'(\bsg13g2_\w+\s+)' + re.escape(spare) + r'(\s+\()')
+        if len(declaration.findall(text)) != 1:
+            sys.exit(f'rename_spares: {spare} is not one instance of {args.netlist}')
+        output = re.search(re.escape(spare) + r'\s+\(\.Q\(([^)\s]+)\s*\)', text)
+        if output is None:
+            sys.exit(f'rename_spares: no Q net on {spare}')
+        if ('\\' + register + ' ') in text:
+            sys.exit(f'rename_spares: {register} is already a name in {args.netlist}')
+        text = declaration.sub(lambda match: match.group(1) + '\\' + instance + ' ' + match.group(2), text)
+        text = re.sub(r'(?<![\w\\$])' + re.escape(output.group(1)) + r'(?![\w$])', lambda _: escaped(register), text)
+        print(f'rename_spares: {spare} -> {instance}, net {output.group(1)} -> {register}', file=sys.stderr)
+    sys.stdout.write(text)
+
+
+if __name__ == '__main__':
+    main()

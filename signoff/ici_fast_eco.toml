@@ -1,0 +1,130 @@
+# Sign-off configuration of the speed grade's metal revision (release 4.1): weak carriers erased,
+# ID 0x49434906, clk at 9.114 ns
+include = "signoff/ici_fast.limits.toml"
+design = "designs/ici_fast_eco.json"
+
+[files]
+synth = "build/fast_eco/synth.v"
+def = "build/fast_eco/final.def"
+gds = "build/fast_eco/final.gds"
+
+# The change is made in metal on release 4.0's speed grade, whose base layers chip integration
+# has fixed, with the spare cells of its units. The start is that revision's final DEF, which the
+# metal-only stage reads and never writes.
+# - base_layers: the same cells in the same places, fill included
+# - placement: no cell of the start moves or goes
+# - clock_tree: the tree's cells, places and sinks are those of the start
+# - pins, pin_order, outline, ports: the block's abstract stays as integrated
+# TopMetal1 and TopVia1 hold the block's supply straps, which the chip's grid meets.
+[frozen]
+start = "build/fast/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "metal-only change on the integrated release 4.0 speed grade: spare cells are connected, and only connections between placed cells change"
+
+# A metal-only change adds, removes and resizes no cell. The count of rerouted nets is recorded,
+# because the router also rewires neighbours of the changed nets.
+[[goal]]
+figure = "fast_eco_cells_added"
+value = "cells_added"
+max = 0
+
+[[goal]]
+figure = "fast_eco_cells_removed"
+value = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "fast_eco_cells_resized"
+value = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "fast_eco_nets_rerouted"
+value = "nets_rerouted"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ici_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ici_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are word aligned, and the block has no protected registers"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB4 phases follow from apb_psel alone, because the protocol fixes the cycle in which apb_penable rises"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.stage1", "u_clk_reset.stage2", "u_clk_reset_in_pclk.stage1", "u_clk_reset_in_pclk.stage2"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through two-flop reset synchronizers on clk and on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset.stage1", "u_pclk_reset.stage2", "u_preset_in_clk.stage1"]
+modes = ["func"]
+reason = "presetn resets the pclk domain through a reset synchronizer and reaches the clk half of the handshake through a two-flop synchronizer on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request_q", "u_control.acknowledge_q"]
+reason = "the four-phase request and acknowledge levels of the register handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.address_q", "u_registers.data_q", "u_registers.write_q"]
+reason = "request payload, held from before the request rises until after the acknowledge is seen; the clk half takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.data_q", "u_control.error_q"]
+to = ["u_registers.read_data_q", "u_registers.error_q"]
+reason = "response payload, held while the acknowledge is high; the pclk half takes it on the synchronized acknowledge"
+
+# The SYMBOLS counter's upper bits need 4,097 symbols, about 7 million
+# cycles, which is too long to repeat on the gate-level netlists.
+[[extra_bench]]
+top = "ici_tb"
+files = ["build/fast_eco/src/tb/ici_tb.sv"]
+inc = ["tests/eco"]
+plusargs = ["+test=symbols +period_ns=9.114 +cases=build/fast_eco/src/tests/cases"]
+
+# The locked bench never times eq_ready, so a buffer freed late passes it.
+# This run binds a port checker that holds eq_ready to the buffer rules of
+# the interface and specification (tests/extra/eq_ready_check.sv).
+[[extra_bench]]
+top = "ici_tb"
+files = ["build/fast_eco/src/tb/ici_tb.sv", "tests/extra/eq_ready_check.sv"]
+inc = ["tests/eco"]
+plusargs = ["+test=modes +eq_ready_check +period_ns=9.114 +cases=build/fast_eco/src/tests/cases"]
+
+# The kit's extra DRC rules run on one core and take over an hour on this
+# die, so the routine run leaves them out as a release run does.
+[decks]
+extra_rules = false
