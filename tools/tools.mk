@@ -4,6 +4,7 @@ PNR_THREADS ?= 8
 SYNTHESIS = gatesyn --run-record $(FLOW_DIR)/synth/run_record.json tools/synth.tcl
 LAYOUT = laypnr -threads $(PNR_THREADS) -no_splash -exit
 EQUIVALENCE = tools/equivalence.sh
+EQUIVALENCE_PAIRED = tools/equivalence_paired.sh
 PICTURE = openroad -threads $(PNR_THREADS) -no_splash -exit
 
 # Simulation for the checks of scripts/checks.mk: each command is given a file list with -f and plusargs
