@@ -130,11 +130,15 @@ def bench_runs(design_path):
     absent = [path for path in files if not os.path.isfile(path)]
     if absent:
         raise CheckError(f"missing files: {' '.join(absent)}")
-    return files, plusargs, period
+    folders = list(design.get("inc") or []) + list(bench.get("inc") or [])
+    absent = [path for path in folders if not os.path.isdir(path)]
+    if absent:
+        raise CheckError(f"missing include folders: {' '.join(absent)}")
+    return files, folders, plusargs, period
 
 
 def run_bench(arguments):
-    files, plusargs, period = bench_runs(arguments.design)
+    files, folders, plusargs, period = bench_runs(arguments.design)
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
         raise CheckError("PDK_ROOT is not set")
@@ -147,6 +151,8 @@ def run_bench(arguments):
             listing.write(os.path.join(kit, "sg13g2_sram", "verilog", model) + "\n")
         listing.write(os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v") + "\n")
         listing.write("-v " + os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v") + "\n")
+        for folder in folders:
+            listing.write("+incdir+" + os.path.abspath(folder) + "\n")
         for path in files:
             listing.write(os.path.abspath(path) + "\n")
     logs = []

@@ -100,13 +100,13 @@ eco-scan-shift eco-id-scan-shift:
 # THRESHOLD (0x01C) must read 0 after reset, and ID (0x000) the revision's own value
 ECO_RESET_REGISTERS ?= 01C=0 000=$(ECO_IDENTIFIER)
 
-eco-four-state eco-id-four-state lp-four-state compact-four-state fast-four-state:
+eco-four-state eco-id-four-state lp-four-state compact-four-state fast-four-state fast-eco-four-state:
 	python3 scripts/four_state/run.py --design $(ECO_DESIGN) --build $(ECO_CHECKS_OUT)_four_state \
 	    $(addprefix --replace ,$(ECO_FOUR_STATE_REPLACE)) $(addprefix --register ,$(ECO_RESET_REGISTERS)) \
 	    --simulator "$(CHECK_SIMULATION)"
 
 # Once with the cases' own THRESHOLD of 0, once with the threshold cases in both runs
-eco-check-iteration eco-id-check-iteration lp-check-iteration compact-check-iteration fast-check-iteration:
+eco-check-iteration eco-id-check-iteration lp-check-iteration compact-check-iteration fast-check-iteration fast-eco-check-iteration:
 	status=0; \
 	python3 scripts/check_iteration.py --design $(ECO_DESIGN) --build $(ECO_CHECKS_OUT)_iteration \
 	    $(if $(ECO_ITERATION_LOGS),$(addprefix --log ,$(ECO_ITERATION_LOGS)),--simulator "$(CHECK_SIMULATION)") || status=1; \
@@ -116,7 +116,7 @@ eco-check-iteration eco-id-check-iteration lp-check-iteration compact-check-iter
 	exit $$status
 
 # The GDS is merged from the DEF in a step of its own, so an older one is stale
-eco-check-topmetal2 eco-id-check-topmetal2 lp-check-topmetal2 compact-check-topmetal2 fast-check-topmetal2:
+eco-check-topmetal2 eco-id-check-topmetal2 lp-check-topmetal2 compact-check-topmetal2 fast-check-topmetal2 fast-eco-check-topmetal2:
 	@test $(ECO_GDS) -nt $(ECO_DEF) || \
 	    { echo "check topmetal2: $(ECO_GDS) is missing or older than $(ECO_DEF)"; echo "FAIL: check topmetal2"; exit 1; }
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(ECO_GDS)
