@@ -128,7 +128,7 @@ check-grid-frozen: $$(GRID_BASE_DEF) $$(addsuffix /final.def,$$(GRID_FROZEN_DIRS
 	done; exit $$status
 
 # The final netlist of every revision, for make signoff
-EQ_PORT_FINAL_DIRS ?= $(FLOW_DIR) $(ECO_DIR) $(ECO_ID_DIR) $(LP_DIR) $(COMPACT_DIR) $(FAST_DIR)
+EQ_PORT_FINAL_DIRS ?= $(FLOW_DIR) $(ECO_DIR) $(ECO_ID_DIR) $(LP_DIR) $(COMPACT_DIR) $(FAST_DIR) $(FAST_ECO_DIR)
 
 check-eq-port-final:
 	$(MAKE) --no-print-directory check-eq-port EQ_PORT_NETLISTS="$(addsuffix /final.v,$(EQ_PORT_FINAL_DIRS))"
@@ -165,7 +165,7 @@ unit:
 
 # Whole sign-off from the sources: layout to GDS, the sign-off command, then
 # the project's own checks of what the command does not measure
-SIGNOFF_STEPS ?= layouts signoff-run+eco-signoff eco-id-signoff+lp-signoff compact-signoff fast-signoff \
+SIGNOFF_STEPS ?= layouts signoff-run+eco-signoff eco-id-signoff+lp-signoff compact-signoff+fast-signoff fast-eco-signoff \
     check-floorplan scan-shift four-state check-iteration check-topmetal2 \
     eco-proof eco-check-floorplan eco-scan-shift eco-four-state eco-check-iteration eco-check-topmetal2 \
     eco-id-proof eco-id-check-floorplan eco-id-scan-shift eco-id-four-state eco-id-check-iteration \
@@ -176,20 +176,23 @@ SIGNOFF_STEPS ?= layouts signoff-run+eco-signoff eco-id-signoff+lp-signoff compa
     compact-check-iteration compact-check-topmetal2 compact-clock-tree compact-power-table compact-reports compact-congestion \
     fast-proof fast-gate-proof fast-check-floorplan fast-check-grid fast-clock-loads fast-scan-shift fast-four-state \
     fast-check-iteration fast-check-topmetal2 fast-clock-tree fast-power-table fast-reports fast-endpoints fast-congestion \
+    fast-eco-proof fast-eco-proof-fault fast-eco-gate-proof fast-eco-check-floorplan fast-eco-check-grid fast-eco-clock-loads \
+    fast-eco-scan-shift fast-eco-four-state fast-eco-check-iteration fast-eco-check-topmetal2 fast-eco-power-table \
+    fast-eco-touched fast-eco-paths fast-eco-spare-table fast-eco-clock-arrival fast-eco-gds-layers \
     check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
 
 # A whole run holds up to 9.5 GB and its DRC step about 10 GB more, so at most two go side by side
 # on this machine's 47 GB (two and a DRC run of the extra rules took 42 GB). Every revision's layout
 # to GDS and parasitics comes first.
 .PHONY: layouts
-layouts: final eco-final eco-id-final lp-final compact-final fast-final
+layouts: final eco-final eco-id-final lp-final compact-final fast-final fast-eco-final
 
 signoff: final
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 # Worst paths of every whole run: five setup paths of func at the slow corner, the worst hold path of each mode at the fast one
 PATH_EXCERPT_RUNS ?= $(SIGNOFF_OUT)/whole $(ECO_DIR)/signoff $(ECO_ID_DIR)/signoff $(LP_DIR)/signoff $(COMPACT_DIR)/signoff \
-    $(FAST_DIR)/signoff
+    $(FAST_DIR)/signoff $(FAST_ECO_DIR)/signoff
 
 path-excerpts:
 	@status=0; for run in $(PATH_EXCERPT_RUNS); do \
@@ -214,12 +217,13 @@ power-table:
 	@cat $(POWER_RUN)/power_table.rst
 
 # The released revisions are held to their rows of runs/signoff.csv, and make
-# signoff records the figures of the speed grade (FAST_SIGNOFF_RECORD). It runs
-# alone, so that no other run reads the file while it is written.
-# SIGNOFF_RECORD=--record renews the base and the release 1.0 ECO revision, and
-# ECO_ID_SIGNOFF_RECORD=--record the release 1.1 one, LP_SIGNOFF_RECORD=--record the
-# release 2.0 derivative and COMPACT_SIGNOFF_RECORD=--record the release 3.0 one,
-# after a change that moves them.
+# signoff records the figures of the speed grade's metal revision
+# (FAST_ECO_SIGNOFF_RECORD). It runs alone, so that no other run reads the file
+# while it is written. SIGNOFF_RECORD=--record renews the base and the release 1.0
+# ECO revision, and ECO_ID_SIGNOFF_RECORD=--record the release 1.1 one,
+# LP_SIGNOFF_RECORD=--record the release 2.0 derivative, COMPACT_SIGNOFF_RECORD=--record
+# the release 3.0 one and FAST_SIGNOFF_RECORD=--record the release 4.0 one, after a
+# change that moves them.
 SIGNOFF_RECORD ?=
 ECO_ID_SIGNOFF_RECORD ?=
 
@@ -231,7 +235,8 @@ signoff-run:
 # make signoff, whose whole runs hold them, to keep CI near 20 minutes; the compact layout is built
 # to GDS here all the same, because the speed grade takes its pins from it, and its floorplan check
 # reads the placed DEF that this leaves.
-CI_STEPS ?= cases-check unit bench+fast-bench mutants coverage ci-flow equivalence early check-eq-port check-floorplan \
+CI_STEPS ?= cases-check fast-eco-cases-check unit bench+fast-bench+fast-eco-bench mutants coverage ci-flow equivalence early \
+    check-eq-port check-floorplan \
     scan-shift four-state check-iteration lp-gate-proof compact-ci-flow fast-ci-flow compact-check-floorplan-placed \
     fast-early fast-check-floorplan-placed fast-grid-placed
 

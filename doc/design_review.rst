@@ -14,7 +14,8 @@ review of release 2.0, and rows K3 to K6 from a review of the plan for the
 compact derivative of release 3.0. Rows F1 to F3 come from a review of
 release 3.0, and rows F4 and F5 from a review of the plan for the faster
 speed grade of release 4.0, which recomputed its budgets and found no
-serious fault.
+serious fault. Rows G1 and G2 come from a review of release 4.0, and rows
+E1 to E4 from a review of the plan for its metal revision, release 4.1.
 
 .. list-table::
    :header-rows: 1
@@ -485,3 +486,74 @@ serious fault.
        register arrivals at both corners against release 3.0.
      - ``make fast-clock-tree`` (one session a corner) and ``make
        check-handoff`` on the speed grade's views
+   * - G1
+     - The speed grade's worst setup path, ``eq_data[2]`` into
+       ``u_eq_in.data_q[2]`` at +0.197 ns, spends 0.643 of its 0.772 ns in
+       one ``sg13g2_dlygate4sd3_1`` from hold repair, while its hold slack
+       at the fast corner is about +0.20 ns and about -0.04 ns without the
+       cell.
+     - medium
+     - Stays listed. The metal revision may change no cell, so the path is
+       as in release 4.0. In the speed grade's next layout, hold repair at
+       the input ports takes the smallest delay that meets the margin.
+     - both slacks of ``eq_data[2]`` in the metal revision's path excerpts
+       (``make fast-eco-paths``, ``runs/11_fast_eco.rst``)
+   * - G2
+     - The integration notes give the speed grade's slow-corner ``clk``
+       insertion as 3.232 ns (the flow's report) and 3.159 ns (sign-off's
+       mean arrival), 0.073 ns apart, and the difference was not traced,
+       while the chip balances its tree to one figure.
+     - low
+     - Traced with ``flow/report_clock_arrival.tcl``. The flow's report
+       gives the late arrival, which the 5% late derate lengthens, from the
+       flow's nominal extraction. The port budgets count from the midpoint
+       of early and late (3.042 ns on the flow's extraction), and sign-off
+       computes it on its own extraction, whose slow corner has 1.12 times
+       the capacitance (3.154 ns there, 3.159 ns in sign-off). The chip
+       balances to sign-off's figure, and the notes explain the others.
+     - the insertion table of ``integration.rst`` for releases 4.0 and
+       4.1 (``make fast-eco-clock-arrival``)
+   * - E1
+     - CSI bit 4 (``stageN_tag[12]``) of every output stage sits at x =
+       1,380 to 1,600 um, and the other seven CSI bits of stages 10 and 11
+       at x = 2,740 to 2,810 um. One kill net to eight zeroing gates over
+       both places would load a size-1 spare with about 0.37 pF against
+       0.3 pF, and the compare could arrive 8.2 to 8.7 ns after the clock.
+     - high
+     - Each CSI bit is cut where its functional loads begin, bit 4 after
+       its first buffer at x = 2,145 um, so all eight zeroing gates sit
+       east, beside their loads. Two kill gates each drive one side's
+       zeroing gates. Timing rests on the routed metal revision.
+     - the metal revision's path excerpts at both corners and sign-off's
+       slew, capacitance and timing checks (``runs/11_fast_eco.rst``)
+   * - E2
+     - The locked bench fails as it stands: its threshold test writes
+       0xFFFF_FF5A and expects 0x5A, which now reads 0x15A and sets ERASE,
+       and it expects ID 0x49434905.
+     - high
+     - ``eco/erase_tests.patch`` gives the copy the new ID and bit 8 read
+       back, accepts cases with ERASE, and adds the three ERASE cases to the
+       threshold run; the patched model follows ERASE. The locked file is
+       not changed.
+     - the bench check of ``signoff/ici_fast_eco.toml``
+   * - E3
+     - The plan named slew as the binding limit of every size-1 cell. AND2,
+       MUX2, inverter and flop reach only 1.9 ns at their 0.3 pF limit, so
+       capacitance binds for them, while XOR2, NOR2, AOI21 and OAI21 reach
+       2.507 ns at 0.17 to 0.2 pF.
+     - low
+     - Nets are judged by the type of their driver. No net of the change
+       needed a repeater: the largest loads are on flops (0.165 pF on
+       ``threshold_q[6]``, 0.146 pF on the ERASE flop), each ``xor2``
+       drives a ``mux2`` in its own group over less than 20 um, and the
+       largest on a gate is 0.068 pF on an inverter.
+     - sign-off's slew and capacitance checks, and the loads in ``make
+       fast-eco-touched``
+   * - E4
+     - The gate count left out the hold mux for ERASE, its read term in
+       ``u_control.data_q[8]``'s cone and the ID bits, about 33 gates in
+       all against about 30.
+     - low
+     - Counted: 32 gates and one flop, with the ID's bit 0 tied by a spare
+       tie cell.
+     - the spare table in ``runs/11_fast_eco.rst``

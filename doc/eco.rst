@@ -407,3 +407,177 @@ pipeline for the output FIFO. Because STATUS.stopped rises only after the
 last word has been taken by the demapper, a THRESHOLD write that is
 accepted never meets a word in the output pipeline or the FIFO, and every
 word of the next start is judged against the new value.
+
+Patches
+~~~~~~~
+
+The RTL change is ``eco/erase.patch`` and the model and testbench change
+``eco/erase_tests.patch``. ``make fast-eco-rtl`` copies the speed grade's
+patched source (``build/fast/src/``) and its reference without the power
+changes, applies the RTL patch to both and the model and testbench patch to
+the source, and regenerates the cases. The RTL patch changes three places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``ici_control``
+     - ``erase_q`` on ``clk``, reset by ``reset_n``, loaded with bit 8 of
+       the request data on an accepted THRESHOLD write; bit 8 of the read
+   * - ``ici_output``
+     - ``erased = erase & (CSI < threshold)`` from ``stage11_tag[15:8]``,
+       and the FIFO's write data takes that CSI AND-ed with ``~erased``
+   * - ``ici_registers``
+     - ``IDENTIFIER`` 0x49434906
+
+ERASE sits on ``clk`` itself and not on the control registers' clock gate,
+because the layout holds it in a spare flop of the sequencer, whose clock
+leaf runs freely. Both give the same register behaviour, since the flop only
+loads on an accepted write. The compare and the zeroing sit between
+``stage11_tag`` and the FIFO's storage and output word, so no register is
+added on the data path and the latency does not change.
+
+Spare cells
+~~~~~~~~~~~
+
+``eco/erase_layout.tcl`` builds the change from the spare cells that the
+low-power derivative placed in every unit. Each group has 4 ``nand2``,
+4 ``nor2``, 4 inverters, 2 ``mux2``, 2 ``a21oi``, 2 ``o21ai``, 2 ``and2``,
+2 ``xor2`` and 2 scan flops, all of size 1, with their tie cells. The stage
+takes 32 gates and one flop from six groups, and 231 spare cells stay free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+     - groups
+   * - ERASE register and its hold
+     - scan flop, ``mux2`` (select: the write enable of ``threshold_q``)
+     - ``u_sequencer``, ``u_registers``
+   * - ERASE read in bit 8 of the answer
+     - ``nand2`` (ERASE, THRESHOLD select), ``and2`` into the read cone
+       of ``u_control.data_q[8]``
+     - ``u_registers``
+   * - ID 0x49434906
+     - ``and2`` on bit 1; bit 0's ID input tied high
+     - ``u_registers``
+   * - CSI < THRESHOLD, from the LSB
+     - 8 ``xor2`` and 8 ``mux2``, two bits a group
+     - ``u_derivative``, ``u_sequencer``, ``u_output``, ``u_transform_0``
+   * - kill, ``nand(ERASE, below)``
+     - 2 ``nand2``, one for each side's zeroing gates
+     - ``u_output``, ``u_transform_0``
+   * - zeroing of the eight CSI bits
+     - 6 ``and2``, and 2 ``nand2`` with an inverter each
+     - ``u_output``, ``u_transform_0``, ``u_mbist``
+
+The ERASE flop is ``spare_u_sequencer_flop_0``, within 50 um of the
+threshold flops and on the free-running leaf ``clknet_leaf_32_clk``. Its D
+takes the hold ``mux2``, and its reset the control registers' reset net
+with the fewest loads. Its scan input and enable are not touched, so it
+stays where it was in its chain. The register file's spare flops are on
+``pclk`` and the unit groups' behind unit gates that close while stopped,
+so neither could hold ERASE.
+
+The ID needs no new logic for bit 0, whose read cone ends in a ``nand2``
+that takes the inverted ID read term. That input is tied high by the
+register file group's tie cell, so bit 0 reads 0. Bit 1 takes the term
+through a spare ``and2`` that drives only the B1 input of its ``o21ai``, so
+bit 1 reads 1 on an ID read and is unchanged otherwise. The read of ERASE
+goes the same way into the ``a21oi`` of ``u_control.data_q[8]``'s cone,
+whose other inputs already hold the write flag and the read terms of the
+other registers. The THRESHOLD select is taken from bit 7's read cone,
+where it meets ``threshold_q[7]``.
+
+Each CSI bit is cut where its functional loads begin, and its zeroing gate
+drives those loads. For seven bits that is the stage 11 flop's output, and
+the scan input of the next flop in the chain stays on the flop. CSI bit 4
+(``stage11_tag[12]``) sits at x = 1,602 um, so it is cut after its first
+buffer (x = 2,145 um), whose net runs east to the FIFO. Bit 3's loads lie
+300 um east of its flop, where no group is, so its gate is a ``nand2`` and
+an inverter from the ``u_transform_0`` group, whose ``and2`` are taken.
+
+Layout
+~~~~~~
+
+The metal-only stage works as the release 1.1 one does. It reads
+``build/fast/final.odb``, writes only into ``build/fast_eco/``, connects the
+spare cells, removes the wires of every net that gained or lost a pin and
+routes them incrementally. It repairs an antenna with metal bridges only,
+and stops on a router violation, an antenna that remains, a net over eight
+loads or any instance that differs from the start in name, master, place,
+orientation or status. The spare cells lose their dont_touch as they are
+taken. ``build/fast_eco/reports/erase_changes.txt`` records every pin
+connected, every spare cell with its group and use, and every net routed
+again with its length.
+
+``make fast-eco-spare-table`` gives the spare cells by group,
+``make fast-eco-paths`` the worst setup and hold of each part of the change
+and of ``eq_data[2]`` at both corners, and ``make fast-eco-touched`` the
+load, slew and slack of every net routed again. The figures of the run are
+in ``runs/11_fast_eco.rst``.
+
+Proof and tests
+~~~~~~~~~~~~~~~
+
+``make fast-eco-proof`` proves ``build/fast_eco/final.v`` twice. The first
+proof is against the patched RTL, as for the speed grade, with the
+registers free from the resets (see Proof above). The second is register by
+register, against the synthesized netlist of the patched RTL
+(``build/fast_eco/synth.v``), with every register paired by name and its
+clock, reset and next state compared. For both, ``eco/rename_spares.py``
+gives the ERASE flop the name of its register in a copy of the netlist, so
+the flop is matched with its register and reset value. For the paired
+proof, the 21 unused spare flops are held at 0 in that copy, because their
+outputs reach only the scan inputs of the next flops in their chains and
+have no partner. ``make fast-eco-proof-fault`` runs the paired proof on a
+copy whose ERASE flop has lost its reset, which must come out not
+equivalent. ``make fast-eco-gate-proof`` proves the synthesized netlist
+against the patched RTL without the power changes.
+
+The testbench of ``designs/ici_fast_eco.json`` is the locked one with
+``eco/erase_tests.patch`` applied to its copy. It expects 0x49434906 and
+bit 8 of THRESHOLD on a read back, accepts a case whose THRESHOLD carries
+ERASE, and its ``+test=threshold`` run also runs the ``erase_2k``,
+``erase_4k`` and ``erase_8k`` cases and checks ERASE through ``presetn`` and
+``rst_n``. The ECO's own test, ``tests/eco/erase_test.svh``, is included
+into that bench and run as ``+test=erase``, so the sign-off's mutant check
+draws on it. It was written from this section and ``interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - mode
+     - constellation
+     - THRESHOLD
+     - words erased
+   * - ``erase_2k``
+     - 2K
+     - 64-QAM
+     - 0x118
+     - 2,087 of 6,820
+   * - ``erase_4k``
+     - 4K
+     - 16-QAM
+     - 0x112
+     - 3,746 of 10,227
+   * - ``erase_8k``
+     - 8K
+     - QPSK
+     - 0x128
+     - 3,411 of 13,634
+
+The case generator refuses an ERASE case that erases no word.
+
+Sign-off
+~~~~~~~~
+
+``signoff/ici_fast_eco.toml`` includes the speed grade's locked limits, so
+``clk`` runs at 9.114 ns and power, iteration and die limits are those of
+the speed grade. Its frozen check starts from ``build/fast/final.def`` and
+keeps the base layers, placement, clock tree, pins, pin order, outline and
+ports, with TopMetal1 and TopVia1 as frozen layers, and its goals are zero
+cells added, removed and resized, with the count of rerouted nets recorded.

@@ -2,9 +2,9 @@ Integration notes
 =================
 
 Ottrelite-ICI is delivered as a hard block for the top level of the
-demodulator, in six revisions. The first four have the same outline, pins
-and supply pins; the fifth and sixth share an outline, pins and supply pins
-of their own.
+demodulator, in seven revisions. The first four have the same outline, pins
+and supply pins; the fifth, sixth and seventh share an outline, pins and
+supply pins of their own.
 The base revision is the frozen design. The ECO revision of release 1.0 adds
 the CSI threshold of ``eco.rst`` and is built on the routed base. The base
 and an ECO revision are both delivered because the ECO waits for the field
@@ -20,8 +20,11 @@ synthesis in a cost-down chip's slot of 6.76 mm2. It is a new tapeout: its
 outline, pins, pin order and supply pins are new, with the same ports, pin
 sides and pin layers. The faster speed grade of release 4.0 has the compact
 derivative's function with its own ID and ``clk`` at 9.114 ns (109.71 MHz),
-laid out again from synthesis, and drops in for the compact derivative. This
-page lists what the top level has to do for the block to work as specified.
+laid out again from synthesis, and drops in for the compact derivative. The
+metal revision of the speed grade, release 4.1, erases the CSI of weak
+carriers at the demapper (ERASE, ``eco.rst``) and is changed in metal only
+on the speed grade's routed database. This page lists what the top level has
+to do for the block to work as specified.
 
 Revisions
 ---------
@@ -36,6 +39,7 @@ Revisions
      - low-power derivative, release 2.0
      - compact derivative, release 3.0
      - faster speed grade, release 4.0
+     - speed grade with ERASE, release 4.1
    * - source
      - RTL in ``rtl/``
      - ``eco/threshold.patch`` on a copy of the RTL in ``build/eco/src/``
@@ -47,6 +51,8 @@ Revisions
        in ``build/compact/src/``
      - as release 3.0 with ``fast/id.patch`` and ``fast/pipeline.patch``
        before ``lp/power.patch``, in ``build/fast/src/``
+     - as release 4.0, then ``eco/erase.patch`` and
+       ``eco/erase_tests.patch``, in ``build/fast_eco/src/``
    * - layout
      - the scripts in ``flow/``, built in ``build/flow/``
      - ``eco/eco_layout.tcl`` on the routed base, built in ``build/eco/``
@@ -60,6 +66,8 @@ Revisions
      - the scripts in ``flow/`` from synthesis at 9.114 ns, with the
        settings of ``compact/`` and ``fast/``, the pins of release 3.0's
        DEF and the spares of ``lp/``, built in ``build/fast/``
+     - ``eco/erase_layout.tcl`` on ``build/fast/final.odb``, which it reads
+       and never writes, with spare cells only, built in ``build/fast_eco/``
    * - hand-off views
      - ``build/flow/handoff/``
      - ``build/eco/handoff/``
@@ -67,6 +75,7 @@ Revisions
      - ``build/lp/handoff/``
      - ``build/compact/handoff/``
      - ``build/fast/handoff/``
+     - ``build/fast_eco/handoff/``
    * - sign-off configuration
      - ``signoff/ici.toml`` (SIGNOFF PASS in runs 05 and 06)
      - ``signoff/ici_eco.toml`` (SIGNOFF PASS in runs 05 and 06)
@@ -74,6 +83,7 @@ Revisions
      - ``signoff/ici_lp.toml`` (``runs/08_low_power.rst``)
      - ``signoff/ici_compact.toml`` (``runs/09_compact.rst``)
      - ``signoff/ici_fast.toml`` (``runs/10_fast.rst``)
+     - ``signoff/ici_fast_eco.toml`` (``runs/11_fast_eco.rst``)
    * - offset 0x01C
      - not a register, any access completes with PSLVERR
      - THRESHOLD, RW, reset 0, [7:0] CSI threshold (unsigned)
@@ -81,6 +91,7 @@ Revisions
      - THRESHOLD, as release 1.0
      - THRESHOLD, as release 1.0
      - THRESHOLD, as release 1.0
+     - THRESHOLD, [7:0] as release 1.0, [8] ERASE
    * - ID at 0x000
      - 0x49434901
      - 0x49434901
@@ -88,6 +99,7 @@ Revisions
      - 0x49434903
      - 0x49434904
      - 0x49434905
+     - 0x49434906
    * - ``clk`` period
      - 10.937 ns
      - 10.937 ns
@@ -95,12 +107,14 @@ Revisions
      - 10.937 ns
      - 10.937 ns
      - 9.114 ns
+     - 9.114 ns
    * - outline (die)
      - 4,371.84 x 2,196.18 um
      - as the base
      - as the base
      - as the base
      - 3,930.24 x 1,719.90 um
+     - as the compact derivative
      - as the compact derivative
    * - cells
      -
@@ -112,11 +126,12 @@ Revisions
        street
      - a layout of its own, with the twelve macros where release 3.0 has
        them
+     - those of release 4.0, in the same places, 33 spare cells connected
 
 The ports, pins, pin order and outline are the same in the first four
 revisions. The compact derivative has the same ports, on the same sides and
 layers, in its own places (see Compact derivative below), and the faster
-speed grade has exactly the compact derivative's.
+speed grade and its metal revision have exactly the compact derivative's.
 ``make check-handoff`` compares the views of both ECO revisions with those
 of the base, and the frozen check of each ECO revision holds them, with the
 TopMetal1 grid, to its start (the base for release 1.0, the release 1.0 ECO

@@ -103,8 +103,8 @@ fast-gate-proof: fast-synth
 fast-bench: fast-rtl
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/fast_bench
 
-# Whole sign-off of the speed grade, recorded
-FAST_SIGNOFF_RECORD ?= --record
+# Whole sign-off of the speed grade, held to its row of runs/signoff.csv
+FAST_SIGNOFF_RECORD ?=
 
 fast-signoff: $(call unless_built,fast-final)
 	signoff run $(FAST_CONFIG) --out $(FAST_DIR)/signoff $(FAST_SIGNOFF_RECORD)
