@@ -178,7 +178,7 @@ SIGNOFF_STEPS ?= layouts signoff-run+eco-signoff eco-id-signoff+lp-signoff compa
     fast-check-iteration fast-check-topmetal2 fast-clock-tree fast-power-table fast-reports fast-endpoints fast-congestion \
     fast-eco-proof fast-eco-proof-fault fast-eco-gate-proof fast-eco-check-floorplan fast-eco-check-grid fast-eco-clock-loads \
     fast-eco-scan-shift fast-eco-four-state fast-eco-check-iteration fast-eco-check-topmetal2 fast-eco-power-table \
-    fast-eco-touched fast-eco-paths fast-eco-spare-table fast-eco-clock-arrival fast-eco-gds-layers fast-eco-gds-layers-fault \
+    fast-eco-touched fast-eco-paths fast-eco-spare-table fast-eco-clock-arrival fast-eco-gds-layers fast-eco-gds-layers-fault fast-eco-change-map \
     check-eq-port-final check-grid-frozen check-handoff reports path-excerpts
 
 # A whole run holds up to 9.5 GB and its DRC step about 10 GB more, so at most two go side by side
