@@ -221,40 +221,51 @@ the same uncertainty, OCV, port budgets in nanoseconds, modes and ``pclk``.
 The SRAMs lead the registers by 1.75 ns at the slow corner, against 1.3 ns,
 and the register trunk is delayed to give that lead, so every register of
 ``clk`` arrives later than in the compact derivative. The top level must
-balance its clock tree to these figures, from the routed trees of run 10
-(``make fast-clock-tree``, one session a corner, and the whole sign-off
-runs):
+balance its clock tree to the mean arrival from which the port budgets
+count. That is each rising-edge register's arrival midway between early and
+late, averaged over the registers (macros and clock gates left out), as the
+constraints take it, and the figures below are sign-off's, on its own
+extraction of the routed block (runs 10 and 11):
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` to the registers, mean (range)
+   * - ``clk`` mean arrival at the registers
      - compact derivative, release 3.0
      - faster speed grade, release 4.0
-     - change
+     - speed grade with ERASE, release 4.1
    * - slow corner (1.08 V, 125 C)
-     - 2.671 ns (2.563 to 2.825)
-     - 3.232 ns (3.158 to 3.359)
-     - +0.561 ns
+     - 2.620 ns
+     - 3.159 ns
+     - 3.161 ns
    * - fast corner (1.32 V, -40 C)
-     - 1.176 ns (1.115 to 1.224)
-     - 1.425 ns (1.391 to 1.470)
-     - +0.249 ns
+     - 1.125 ns
+     - 1.376 ns
+     - 1.377 ns
    * - ``pclk``, slow and fast
-     - 0.825 ns, 0.361 ns
-     - 0.833 ns, 0.364 ns
-     - +0.008 ns, +0.003 ns
-   * - ``clk`` mean arrival in the sign-off run, slow and fast
-     - 2.620 ns, 1.125 ns
-     - 3.159 ns, 1.376 ns
-     - +0.539 ns, +0.251 ns
+     - 0.825 ns, 0.361 ns (flow report)
+     - 0.797 ns, 0.341 ns
+     - 0.797 ns, 0.341 ns
+
+Two other figures can be met, and neither is the one to balance to. The
+flow's clock tree report (``make fast-clock-tree``) gives the late arrival,
+which the 5% OCV late derate lengthens, on the flow's nominal extraction:
+3.232 ns (3.158 to 3.359) at the slow corner and 1.425 ns at the fast one
+for release 4.0, and 2.671 ns and 1.176 ns for release 3.0. The midway
+figure on the flow's extraction is 3.042 ns and 1.336 ns. Sign-off's slow
+corner scales the wire capacitance by 1.12 (see Hand-off views), which makes
+the tree 0.11 ns slower there: the same midway figure on sign-off's
+extraction is 3.154 ns, within 5 ps of sign-off's 3.159 ns
+(``make fast-eco-clock-arrival`` gives all of them, for releases 4.0 and
+4.1, at both corners and on both extractions).
 
 The port budgets count from the mean register arrival and not from the
 ``clk`` pin, and the Liberty models give every arc from the pin with the
-latency in it. In the slow models ``clk`` to ``eq_ready`` takes 3.90 ns
-against 3.42 ns in the compact derivative, and the inputs' setup and hold
-move with it. The chip should drive the block's ``clk`` pin earlier by the
-change in the table, so that the registers inside see the clock when the
+latency in it, on the flow's extraction. In the slow models ``clk`` to
+``eq_ready`` takes 3.90 ns against 3.42 ns in the compact derivative, and
+the inputs' setup and hold move with it. The chip should drive the block's
+``clk`` pin earlier by the change against release 3.0 (+0.539 ns slow,
++0.251 ns fast), so that the registers inside see the clock when the
 neighbours' do and the budgets hold as signed off.
 
 The RTL differs from the compact derivative's in one place. The output FIFO
@@ -262,6 +273,38 @@ prepares its next word without ``dm_ready``, which only selects and enables
 the output word, so ``dm_ready`` drives one gate level into the block. The
 demapper stream behaves exactly as before, cycle by cycle, and every other
 register and port behaves as in the compact derivative.
+
+Metal revision of the speed grade
+---------------------------------
+
+Release 4.1 is the speed grade changed in metal only. Its cells, their
+places, the filler cells, the clock tree, the pins, pin order, outline and
+TopMetal1 supply straps are those of release 4.0, held to release 4.0's
+final DEF by its frozen check. The GDS files of the two releases differ on
+these mask layers only (``make fast-eco-gds-layers``, run 11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - release 4.1 against release 4.0
+   * - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - changed (new masks)
+   * - base layers (Activ, GatPoly, Cont, implants, NWell), Metal1, TopVia1,
+       TopMetal1
+     - unchanged
+
+The change connects 33 of the 264 spare cells (32 gates and one scan flop,
+listed in ``runs/11_fast_eco.rst``) and reroutes 95 nets. Every register
+and port behaves as in release 4.0 except that ID reads 0x49434906 and
+THRESHOLD has ERASE in bit 8 (``eco.rst``, ``interface.rst``). Software that
+never sets ERASE sees the outputs of release 4.0. Software that does must
+write THRESHOLD with bit 8 and the threshold together while the canceller
+is stopped, and write it again after every ``rst_n``.
+
+The scan chains are release 4.0's, with the ERASE flop in the place that its
+spare flop held, and the clock insertion is that of release 4.0 within 2 ps
+(see the table above). 231 spare cells stay unused for a later change.
 
 Hand-off views
 --------------

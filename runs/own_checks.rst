@@ -367,3 +367,42 @@ its grid check against release 3.0 (``scripts/check_grid_frozen.py``,
 ``make fast-grid-placed`` and ``make fast-check-grid``) and its hand-off
 comparison with release 3.0 (``scripts/check_handoff.py``) are the checks
 that the earlier revisions use, each seen failing above.
+
+Checks of the speed grade's metal revision
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/compare_gds_layers.py`` (``make fast-eco-gds-layers``,
+       ``make fast-eco-gds-layers-fault``)
+     - release 4.1's GDS with one inverter moved by 2 um; a GDS with one
+       Activ box added inside ``sg13g2_inv_1`` and a top-cell label
+       renamed; a missing file, a truncated GDS, a DEF given as a GDS,
+       ``--allow Metal9``, no ``PDK_ROOT``
+     - ``changed and not allowed: Activ.drawing GatPoly.drawing
+       Cont.drawing pSD.drawing NWell.drawing``, ``1 moved or changed``,
+       FAIL, exit 1; Activ changed by 88.89 um2 and Metal2.text changed,
+       FAIL; each FAIL, exit 1
+   * - register-paired proof with ``eco/rename_spares.py``
+       (``make fast-eco-proof-fault``)
+     - a copy of the final netlist whose ERASE flop has its reset tied
+       inactive
+     - ``NOT-EQUIVALENT (exit 1)``, ``u_control.erase_q$_DFFE_PP0P_:clear``
+   * - ``tests/eco/erase_test.svh`` (``+test=erase``)
+     - copies of the patched RTL with ``<=`` in the CSI compare, and with
+       ERASE cleared by ``presetn``
+     - BENCH FAIL with 417 and 3,342 errors
+   * - ``scripts/check_iteration.py`` with include folders
+     - a design file whose bench names a missing include folder
+     - ``missing include folders: tests/no_such_folder``, FAIL, exit 1
+
+The metal-only stage of release 4.1 carries the guards of the release 1.1
+stage (start folder, instance comparison, router and antenna stops, fanout),
+which were seen failing there; they were not given a bad input again. On
+its way it stopped twice on the start itself: on two copies of the
+threshold write enable, where it expected one, and on a spare cell that was
+still dont_touch.
