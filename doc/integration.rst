@@ -410,7 +410,7 @@ Ports and timing
 
 The views assume the budgets that the neighbours were given, with the driver
 of each input and the load of each output below. All minimum delays are 0,
-and all six revisions have the same budgets in nanoseconds.
+and all seven revisions have the same budgets in nanoseconds.
 
 .. list-table::
    :header-rows: 1
