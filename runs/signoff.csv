@@ -81,6 +81,25 @@ ici_fast,setup_slack_ns,0.196813
 ici_fast,synth_cells,51463
 ici_fast,timed_endpoints,45808
 ici_fast,wire_length_um,3.944e+06
+ici_fast_eco,bench_iter_cycles_2k,14188
+ici_fast_eco,bench_iter_cycles_4k,30266
+ici_fast_eco,cell_area_um2,968262
+ici_fast_eco,core_area_um2,6.63627e+06
+ici_fast_eco,die_area_um2,6.75962e+06
+ici_fast_eco,excepted_endpoints,14672
+ici_fast_eco,exceptions,11
+ici_fast_eco,fast_eco_cells_added,0
+ici_fast_eco,fast_eco_cells_removed,0
+ici_fast_eco,fast_eco_cells_resized,0
+ici_fast_eco,fast_eco_nets_rerouted,95
+ici_fast_eco,hold_slack_ns,0.092775
+ici_fast_eco,max_delays_ns,49.114
+ici_fast_eco,period_ns,9.114
+ici_fast_eco,power_mw,22.8921
+ici_fast_eco,setup_slack_ns,0.195429
+ici_fast_eco,synth_cells,51405
+ici_fast_eco,timed_endpoints,45812
+ici_fast_eco,wire_length_um,3.95498e+06
 ici_lp,bench_iter_cycles_2k,14188
 ici_lp,bench_iter_cycles_4k,30266
 ici_lp,cell_area_um2,961383
