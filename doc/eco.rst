@@ -581,3 +581,7 @@ the speed grade. Its frozen check starts from ``build/fast/final.def`` and
 keeps the base layers, placement, clock tree, pins, pin order, outline and
 ports, with TopMetal1 and TopVia1 as frozen layers, and its goals are zero
 cells added, removed and resized, with the count of rerouted nets recorded.
+
+Run 11 gave SIGNOFF PASS on this configuration from a clean checkout, with
+no cell added, removed or resized and 95 nets rerouted, and the release run
+passed too (``runs/11_fast_eco.rst``).

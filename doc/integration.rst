@@ -225,7 +225,7 @@ balance its clock tree to the mean arrival from which the port budgets
 count. That is each rising-edge register's arrival midway between early and
 late, averaged over the registers (macros and clock gates left out), as the
 constraints take it, and the figures below are sign-off's, on its own
-extraction of the routed block (runs 10 and 11):
+extraction of the routed block (run 11):
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +243,9 @@ extraction of the routed block (runs 10 and 11):
      - 1.376 ns
      - 1.377 ns
    * - ``pclk``, slow and fast
-     - 0.825 ns, 0.361 ns (flow report)
+     - 0.788 ns, 0.339 ns
      - 0.797 ns, 0.341 ns
-     - 0.797 ns, 0.341 ns
+     - 0.797 ns, 0.342 ns
 
 Two other figures can be met, and neither is the one to balance to. The
 flow's clock tree report (``make fast-clock-tree``) gives the late arrival,

@@ -15,11 +15,11 @@ The change
 The RTL patch puts the compare and the zeroing between ``stage11_tag`` and
 the output FIFO, holds ERASE in a register on ``clk``, reads it back in bit 8
 and sets the ID. The metal-only stage (``eco/erase_layout.tcl``) found every
-connection by structure on release 4.0's netlist and stopped on any
-surprise; it ran once to the end after three fixes of its own (two copies
-of the threshold write enable that synthesis had made, spare cells that are
-dont_touch until taken, and a group plan in place of picking the nearest free
-cell, described below).
+connection by structure on release 4.0's netlist and stops on any
+surprise. It stopped twice before it ran to the end: on two copies of the
+threshold write enable that synthesis had made (it now takes the one that
+most threshold flops share), and on spare cells that are dont_touch until
+taken. Its choice of cells then changed once, as described below.
 
 A first version took each gate from the nearest free spare. The compare then
 ran through the groups out of bit order and its last net ran 1.39 mm to two
@@ -137,6 +137,72 @@ capacitance by 1.12, it is 3.154 ns, within 5 ps of sign-off's own figure
 (3.159 ns). The fast corner gives 1.336 ns and 1.373 ns (sign-off
 1.376 ns). The metal revision's figures are the same within 2 ps. The
 chip balances to sign-off's figure.
+
+Whole run
+---------
+
+``make signoff`` on a clean checkout of 6c58767 passed all 83 steps in
+139 min (``11/make_signoff_steps.txt``). Every revision gave SIGNOFF PASS:
+``ici`` 30 checks, ``ici_eco`` 31, ``ici_eco_id`` 31, ``ici_lp`` 31,
+``ici_compact`` 30, ``ici_fast`` 31, each held to its row of
+``signoff.csv``, and ``ici_fast_eco`` 30, whose 19 figures were recorded
+(``11/signoff_fast_eco_whole.txt``). The speed grade and the compact
+derivative now run side by side, and the metal revision alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.0
+     - release 4.1
+   * - setup slack, slow corner
+     - +0.197 ns
+     - +0.195 ns (``eq_data[2]``, untouched)
+   * - hold slack, fast corner
+     - +0.094 ns
+     - +0.093 ns
+   * - port skew, ``clk`` skew
+     - 0.057, 0.171 ns
+     - 0.058, 0.171 ns
+   * - power, 4K workload
+     - 22.887 mW
+     - 22.892 mW
+   * - IR drop
+     - 0.048% (0.579 mV)
+     - 0.048% (0.579 mV)
+   * - cells added, removed, resized; nets rerouted
+     - (laid out from synthesis)
+     - 0, 0, 0; 95
+   * - mutants (all, control), whole run
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20 (survivors 3, 26, 34 and 104)
+
+The frozen check passed 9 of 9 items against release 4.0's DEF: base
+layers, placement, clock tree, pins, pin order, outline, ports, TopMetal1
+and TopVia1. The power figure comes from the workload run, in which ERASE is
+clear.
+
+Release run and extra DRC
+-------------------------
+
+``signoff run signoff/ici_fast_eco.toml --release`` with its own ``--out``
+on run 11's build gave SIGNOFF PASS with 31 checks in 18 min, record 21 of
+21 against the row just written, mutants 27 of 30 and 18 of 20 (mutant 90,
+the sequencer state gate's buffer-freed term, survives there as in releases
+3.0 and 4.0, review row F3), and rtl with no difference in 64 random runs
+(``11/signoff_fast_eco_release.txt``).
+
+DRC with the kit's extra rules (a copy of the configuration with
+``extra_rules = true``, ``--only drc``, its own ``--out``) passed in
+3,503 s (``11/drc_extra_fast_eco.txt``). It ran on the development build's
+GDS, started before run 11 ended. That build's final DEF equals run 11's
+byte for byte, and ``scripts/compare_gds_layers.py`` with nothing allowed
+found the two GDS files equal on every layer and every placed cell; only
+their timestamps differ.
+
+CI (``.ci/run`` on a clean clone, empty HOME) passed 23 of 23 in 21 min 34 s
+at f909246, with the metal revision's case check and its RTL bench (11 runs,
+the own test included) beside the base's and the speed grade's benches.
 
 Proofs and tests
 ----------------

@@ -132,3 +132,16 @@ have ideal clocks and estimated wires.
      - 968,262 (speed grade, 63,335 placed cells); power 22.89 mW at
        9.114 ns
      - ``10_fast.rst``
+   * - 11
+     - metal revision of the speed grade on 33 spare cells (one metal-only
+       stage on release 4.0's database); all seven revisions from a clean
+       checkout, whole sign-off PASS; release run of the metal revision
+     - +0.195 (metal revision, the untouched equalizer inputs; +0.684 on
+       the new compare in the flow's timing), +0.197 (speed grade)
+     - 0
+     - +0.093 (metal revision, fast)
+     - incremental route of 93 nets, 95 rerouted in all
+     - 0
+     - 968,262 (no cell added, removed, resized or moved); power 22.89 mW
+       at 9.114 ns
+     - ``11_fast_eco.rst``
