@@ -172,6 +172,7 @@ module ici (
   wire        bist_running;
   wire        bist_refused;
   wire [11:0] bist_result;
+  wire        start_written;
 
   ici_control u_control (
     .clk               (clk),
@@ -201,7 +202,8 @@ module ici (
     .bist_running      (bist_running),
     .bist_refused      (bist_refused),
     .bist_failed       (|bist_result),
-    .bist_result       (bist_result)
+    .bist_result       (bist_result),
+    .start_written     (start_written)
   );
 
   // Memory test
@@ -241,8 +243,9 @@ module ici (
   wire [1:0]  bist_twiddle_fail;
   wire        bist_clear;
 
-  // A CONTROL start that has not reached the sequencer yet counts as running
-  wire test_allowed = stopped && !enable;
+  // A CONTROL start counts as running from the cycle in which it is written,
+  // so that a test edge in that cycle is refused rather than the start lost
+  wire test_allowed = stopped && !enable && !start_written;
 
   ici_mbist u_mbist (
     .clk                  (clk),

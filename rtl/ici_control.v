@@ -44,7 +44,10 @@ module ici_control (
   input  wire        bist_running,
   input  wire        bist_refused,
   input  wire        bist_failed,
-  input  wire [11:0] bist_result
+  input  wire [11:0] bist_result,
+
+  // Start being written, for the memory test
+  output wire        start_written
 );
 
   localparam [9:0] CONTROL_WORD = 10'h001;
@@ -187,11 +190,6 @@ module ici_control (
         constellation_q <= new_constellation;
         guard_q <= new_guard;
       end
-      // A memory test accepted in the same cycle as a start wins, and the
-      // start is withdrawn before the sequencer can see it.
-      if (bist_started) begin
-        enable_q <= 1'b0;
-      end
     end
   end
 
@@ -251,5 +249,7 @@ module ici_control (
   assign twiddle_write = twiddle_write_q;
   assign twiddle_index = twiddle_index_q;
   assign twiddle_data = twiddle_data_q;
+
+  assign start_written = write_control & new_enable;
 
 endmodule

@@ -264,7 +264,7 @@ module ici_sequencer (
         occupied[port_buffer] <= 1'b1;
         first[port_buffer] <= next_first;
       end
-      if (port_first) begin
+      if (buffered && port_first) begin
         next_first <= 1'b0;
       end
 
