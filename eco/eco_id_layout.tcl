@@ -178,17 +178,25 @@ proc nearest {pattern iterm} {
     if {$best eq ""} { error "eco_id: no cell matches $pattern" }
     return [lindex $best 0]
 }
+# The spare plan needs the identifier term's inverter, which synthesis may
+# have folded into the gate that drives C1.
 set identifier_inverter [driver [pin_net [dict get $cone 0 aoi] C1]]
-expect_master $identifier_inverter sg13g2_inv_*
-set spare [nearest spare_sg13g2_nand2_1_* [[dict get $cone 1 flop] findITerm D]]
-set spare_tie [nearest spare_tie_* [[dict get $cone 0 aoi] findITerm C1]]
-set spare_nets [list \
-    [list [[dict get $cone 1 aoi] findITerm Y] [[dict get $cone 1 inverter] findITerm A] [$spare findITerm A]] \
-    [list {*}[lmap iterm [[pin_net $identifier_inverter A] getITerms] { set iterm }] [$spare findITerm B]] \
-    [list [$spare findITerm Y] [[dict get $cone 1 flop] findITerm D]] \
-    [list [$spare_tie findITerm L_LO] [[dict get $cone 0 aoi] findITerm C1]]]
-set spare_lengths [lmap iterms $spare_nets { format %.1f [half_perimeter $iterms] }]
-puts "eco_id: spare plan with [$spare getName] and [$spare_tie getName], half perimeters $spare_lengths um"
+set identifier_master [[$identifier_inverter getMaster] getName]
+if {[string match sg13g2_inv_* $identifier_master]} {
+    set spare [nearest spare_sg13g2_nand2_1_* [[dict get $cone 1 flop] findITerm D]]
+    set spare_tie [nearest spare_tie_* [[dict get $cone 0 aoi] findITerm C1]]
+    set spare_nets [list \
+        [list [[dict get $cone 1 aoi] findITerm Y] [[dict get $cone 1 inverter] findITerm A] [$spare findITerm A]] \
+        [list {*}[lmap iterm [[pin_net $identifier_inverter A] getITerms] { set iterm }] [$spare findITerm B]] \
+        [list [$spare findITerm Y] [[dict get $cone 1 flop] findITerm D]] \
+        [list [$spare_tie findITerm L_LO] [[dict get $cone 0 aoi] findITerm C1]]]
+    set spare_lengths [lmap iterms $spare_nets { format %.1f [half_perimeter $iterms] }]
+    set spare_plan "[$spare getName] [$spare_tie getName] $spare_lengths"
+    puts "eco_id: spare plan with [$spare getName] and [$spare_tie getName], half perimeters $spare_lengths um"
+} else {
+    set spare_plan "none, C1 of bit 0 is driven by $identifier_master"
+    puts "eco_id: no spare plan, C1 of bit 0 is driven by $identifier_master"
+}
 puts "eco_id: taking plan $plan"
 
 # Connections only. The wires of every net that gains or loses a pin are
@@ -275,7 +283,7 @@ dict for {name length} $lengths {
     puts $report [format "half_perimeter %s %.1f" $name $length]
 }
 puts $report "instances [dict size $final_instances] unchanged"
-puts $report "spare_plan [$spare getName] [$spare_tie getName] $spare_lengths"
+puts $report "spare_plan $spare_plan"
 puts $report "antenna_repaired $antenna_repaired"
 foreach line $changes { puts $report "pin $line" }
 foreach net $touched { puts $report "net [$net getName]" }
