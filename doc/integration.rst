@@ -354,8 +354,8 @@ Starting the canceller
 ----------------------
 
 The canceller frames symbols by counting carriers, and the equalizer gives no
-symbol start. It must therefore be enabled while the equalizer is idle
-between two symbols, and the first word that it accepts must be carrier 0 of
+symbol start. It must therefore be enabled while the equalizer is between
+two symbols, and the first word that it accepts must be carrier 0 of
 a symbol. After every ``rst_n`` software must load the twiddle tables again
 (words 0 to 511 in order) before it sets CONTROL.enable, and it must do the
 same after every memory test. Mode, constellation and guard can only be
@@ -363,9 +363,10 @@ changed while STATUS.stopped is 1. In the ECO revisions software writes
 THRESHOLD with them, before the start, because ``rst_n`` clears it.
 
 DVB-H time slicing stops the equalizer stream for long periods. IDLE_LIMIT
-must be set above one symbol at guard 1/4 of the mode in use (51,200 cycles
-in 4K, 102,400 in 8K), and its reset value of 131,072 cycles suits every
-mode.
+must be set above one symbol at guard 1/4 of the mode in use: 25,600 cycles
+in 2K and 51,200 in 4K at 91.43 MHz, 30,720 and 61,440 at 109.71 MHz. The
+limit has no effect in 8K, and its reset value of 131,072 cycles suits every
+mode and both clocks.
 
 Clocks and resets
 -----------------

@@ -173,9 +173,12 @@ In 2K and 4K the first symbol after a start is sent as it came, shortly
 after it has arrived. Every later symbol is sent after the next one has
 arrived and its iteration has finished, with Y replaced by Y' and the data
 decisions by new ones. The last symbol before a stop and a symbol whose
-successor does not start within the idle limit are sent as they came. In 8K
-every word is sent as it came, one cycle after another, with Z computed from
-Y.
+successor does not start within the idle limit are sent as they came. Such a
+symbol's first word is offered at most 24 cycles after the later of its last
+carrier (for a symbol that timed out, the cycle in which the pause meets the
+rule of Requests that meet) and the demapper taking the previous symbol's
+last word. In 8K every word is sent as it came, one cycle after another, with
+Z computed from Y.
 
 ``eq_ready`` is low while the canceller is stopped, during every derivative
 pass (2,048 cycles in 4K, 1,024 in 2K), while no buffer is free and while the
@@ -190,7 +193,9 @@ cannot start. If the last carrier did not come in that cycle, ready rises
 again one cycle later. When ``enable`` is cleared in the cycle in which the
 first carrier of a symbol is taken, that symbol is still taken whole, with
 ready low for one cycle at its second carrier. The equalizer can pause after
-any word of a burst, and no word is lost or taken twice.
+any word of a burst, and no word is lost or taken twice. The equalizer may
+already offer carrier 0 of a symbol when ``enable`` is set, and while the
+canceller is stopped it may withdraw a word that was not taken.
 
 Registers
 ---------
@@ -198,7 +203,25 @@ Registers
 Addresses are byte offsets on ``apb_paddr``. Every register is 32 bits wide,
 and unlisted bits read 0 and ignore writes. ID is in the pclk domain. Every
 other register is in the clk domain and is reached through the register
-handshake, so an access to it takes several ``pclk`` cycles of wait state.
+handshake, so an access to it takes the wait states below, with ``pclk`` at
+20 ns. ID answers with none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access to a clk-domain register
+     - ``clk`` at 10.937 ns
+     - ``clk`` at 9.114 ns
+   * - starting two or more ``pclk`` cycles after the previous clk-domain
+       access ended
+     - 4
+     - 3 or 4
+   * - starting one ``pclk`` cycle after it
+     - 5
+     - 4 or 5
+   * - starting in the ``pclk`` cycle right after it
+     - 6
+     - 5 or 6
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +246,7 @@ handshake, so an access to it takes several ``pclk`` cycles of wait state.
      - IDLE_LIMIT
      - RW
      - 0x20000
-     - [19:0] idle cycles after which a held symbol is sent as it came; a
-       cycle counts when ``eq_ready`` is high and ``eq_valid`` is low
+     - [19:0] idle limit (see Requests that meet)
    * - 0x00C
      - STATUS
      - RO
@@ -244,7 +266,8 @@ handshake, so an access to it takes several ``pclk`` cycles of wait state.
      - 0
      - [15:0] symbols sent, [31:16] symbols cancelled, both wrapping; a
        symbol counts as sent when its last word has been read from its
-       buffer (in 8K, when its last word enters the output stage)
+       buffer (in 8K, when its last word enters the output stage), and a
+       cancelled symbol counts in both fields at that moment
    * - 0x018
      - BIST_RESULT
      - RO
@@ -375,8 +398,10 @@ tables are valid (except in 8K mode) and no memory test runs. A write while
 the canceller is not stopped may only clear ``enable``, which stops the
 canceller at the next symbol boundary. It is refused if it changes mode,
 constellation or guard, or sets ``enable`` again before the canceller has
-stopped. Mode 3 and constellation 3 are refused. A refused write completes
-with PSLVERR and changes nothing.
+stopped. A write that keeps every field and sets ``enable`` while the
+canceller runs with ``enable`` set is accepted and changes nothing. Mode 3
+and constellation 3 are refused. A refused write completes with PSLVERR and
+changes nothing.
 
 Twiddle tables
 ~~~~~~~~~~~~~~
@@ -398,8 +423,12 @@ about 20,500 cycles, and then ``bist_done`` rises with ``bist_fail`` high if
 any macro failed. BIST_RESULT shows which. Both outputs hold until the next
 accepted start or ``rst_n``. A rising edge at any other time is refused:
 ``bist_done`` and ``bist_fail`` rise in the next cycle, STATUS bit 4 is set,
-and a test in progress is abandoned. A test clears STATUS.twiddle_valid,
-because it overwrites the tables, and leaves the canceller stopped.
+and a test in progress is abandoned. An accepted start clears BIST_RESULT,
+so a test abandoned by a refused edge leaves it 0. A test clears
+STATUS.twiddle_valid when it starts, because it overwrites the tables, and
+leaves the canceller stopped. ``bist_start`` is first sampled at the third
+``clk`` edge after ``rst_n`` rises, and a level that is high there counts as
+a rising edge.
 
 Requests that meet
 ------------------
@@ -411,7 +440,9 @@ Requests that meet
      - outcome
    * - APB access to a clk-domain register while ``rst_n`` is low, or
        before its release has reached the pclk domain
-     - completes in the access cycle with PSLVERR, reads 0
+     - completes in the access cycle with PSLVERR, reads 0; an access that
+       starts at the first or second ``pclk`` edge after ``rst_n`` falls may
+       take one wait state first
    * - CONTROL write that changes mode, constellation or guard while the
        canceller is not stopped
      - PSLVERR, no change
@@ -431,9 +462,10 @@ Requests that meet
      - no word is lost; ``eq_ready`` falls once the buffers are full, and
        the idle count stops while ``eq_ready`` is low, so cancellation is
        unchanged
-   * - equalizer pause longer than IDLE_LIMIT after a complete symbol
-     - that symbol is sent as it came, one cycle after the count reaches
-       the limit; the next one is a first symbol
+   * - equalizer pause after a complete symbol
+     - that symbol is sent as it came if the pause lasts at least two cycles
+       and ``eq_ready`` is high in at least IDLE_LIMIT of its cycles other
+       than its first and last; the next one is then a first symbol
    * - equalizer pause inside a symbol
      - no effect; the symbol continues with the next word
    * - IDLE_LIMIT written while running
@@ -445,6 +477,13 @@ Requests that meet
        address, data and strobes held
      - the access is completed, with ``apb_pready`` high for one cycle; a
        write lands and a read returns its data
+
+As an example of the idle rule, take IDLE_LIMIT = L and ``eq_ready`` high
+throughout, with symbols S0 and S1 sent at full rate. After a pause of
+L + 1 cycles S2 still cancels S1, while a pause of L + 2 cycles sends S1 as
+it came. After a derivative pass, which keeps ``eq_ready`` low in the
+pause's first cycle, a pause with L + 1 cycles of ``eq_ready`` high is
+enough.
 
 Resets
 ------
@@ -480,7 +519,9 @@ both domains see it.
 
 After ``rst_n`` rises, clk-domain registers answer normally to every access
 that starts 6 ``pclk`` cycles or more later. An earlier access may complete
-with PSLVERR. The first access after ``presetn`` rises completes normally,
-with one or two extra wait states.
+with PSLVERR. The APB target leaves reset at the second ``pclk`` edge after
+``presetn`` rises, so an access that starts at the first edge after the rise
+has one or two more wait states than the table in Registers gives, and one
+that starts at the second edge up to one more.
 The contents of the SRAMs are not cleared by either reset, and the canceller
 never reads a buffer that has not been written since reset.

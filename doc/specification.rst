@@ -162,7 +162,9 @@ Each table holds 512 words. Word m-1 (m from 1 to 512) is
 The first word therefore holds a cosine of 32,767, because 1.0 does not fit a
 signed 16-bit field, and the last one is the 45 degree point. The table is
 loaded by software, and ``model/`` writes the standard contents as a test
-case.
+case. Each half of a table word must lie in -32,767 to 32,767, because the
+folding below negates in 16 bits, so a word of -32,768 on a negated axis
+would stay -32,768.
 
 P is split into the octant o = P[11:9] and the remainder r = P[8:0]. When o
 is even and r is 0 the angle is a multiple of 90 degrees, and the rotation is
@@ -644,8 +646,10 @@ Each reset asserts asynchronously in its own domain and is released through a
 two-flop synchronizer. ``rst_n`` is also taken into the pclk domain, with
 asynchronous assertion, and ``presetn`` into the clk domain through a
 two-flop synchronizer on both edges, so that a register write from the
-handshake either completes whole or is dropped. Both halves of the handshake
-are held in reset while either reset is active. The payload flops of the
+handshake either completes whole or is dropped. The pclk half is reset by
+``presetn``, and during ``rst_n`` alone it answers clk-domain accesses with
+PSLVERR. The clk half is reset by ``rst_n`` and is cleared while it sees
+``presetn`` low. The payload flops of the
 handshake have no reset and change only while the request is low.
 
 Full scan uses eight chains, seven on ``clk`` and one on ``pclk``, so no chain
