@@ -78,6 +78,13 @@ top = "ici_tb"
 files = ["tb/ici_tb.sv"]
 plusargs = ["+test=symbols"]
 
+# Starts from the stopped state: one write that changes the mode after an 8K
+# run, and a CONTROL start that meets a bist_start edge (tests/extra/start_tb.sv)
+[[extra_bench]]
+top = "ici_start_tb"
+files = ["tests/extra/start_tb.sv"]
+plusargs = ["+test=mode_change", "+test=start_race"]
+
 # The kit's extra DRC rules run on one core and take over an hour on this
 # die, so the routine run leaves them out as a release run does.
 [decks]

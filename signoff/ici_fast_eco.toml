@@ -124,6 +124,13 @@ files = ["build/fast_eco/src/tb/ici_tb.sv", "tests/extra/eq_ready_check.sv"]
 inc = ["tests/eco"]
 plusargs = ["+test=modes +eq_ready_check +period_ns=9.114 +cases=build/fast_eco/src/tests/cases"]
 
+# Starts from the stopped state: one write that changes the mode after an 8K
+# run, and a CONTROL start that meets a bist_start edge (tests/extra/start_tb.sv)
+[[extra_bench]]
+top = "ici_start_tb"
+files = ["tests/extra/start_tb.sv"]
+plusargs = ["+test=mode_change +period_ns=9.114 +cases=build/fast_eco/src/tests/cases", "+test=start_race +period_ns=9.114"]
+
 # The kit's extra DRC rules run on one core and take over an hour on this
 # die, so the routine run leaves them out as a release run does.
 [decks]
