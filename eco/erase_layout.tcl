@@ -62,6 +62,14 @@ proc driver {net} {
     error "erase: net [$net getName] has no driver"
 }
 
+# The net behind any chain of buffers that repair put on it
+proc unbuffered {net} {
+    while {[string match sg13g2_buf_* [[[driver $net] getMaster] getName]]} {
+        set net [pin_net [driver $net] A]
+    }
+    return $net
+}
+
 proc master {inst} {
     return [[$inst getMaster] getName]
 }
@@ -218,15 +226,17 @@ proc move_loads {iterms net} {
 }
 
 # Spare groups of each part of the change. The control groups lie within 200 um of the threshold
-# and answer flops. The compare runs from the groups beside the threshold flops toward the output
-# stage, and each CSI bit is zeroed in a group beside the loads that its net reaches (bit 3's
-# loads lie 300 um east of its flop, where no group is).
+# and answer flops. The CSI loads of the output stage lie between x = 2,760 and 3,070 um, where no
+# group is, and u_transform_0's group, 100 to 490 um north of them, is the nearest. It zeroes all
+# eight bits behind one kill gate, the bits farthest from it on its and2 and mux2 cells. The
+# compare runs through the four groups between the threshold flops and that group, so that the
+# kill gate's input is the only long wire of the path.
 set hold_group u_registers
 set read_group u_registers
-set compare_groups {u_derivative u_sequencer u_output u_transform_0}
+set compare_groups {u_output u_sequencer u_derivative u_mbist}
 set zeroing {
-    u_transform_0 {2 u_transform_0 and2 7 u_transform_0 and2 3 u_transform_0 nand2 6 u_mbist and2 1 u_mbist and2}
-    u_output {0 u_output and2 5 u_output and2 4 u_output nand2}
+    u_transform_0 {6 u_transform_0 and2 2 u_transform_0 and2 4 u_transform_0 mux2 1 u_transform_0 mux2
+                   5 u_transform_0 nand2 0 u_transform_0 nand2 3 u_transform_0 nand2 7 u_transform_0 a21oi}
 }
 
 # Control: THRESHOLD[7:0], its write enable and data, and the reset of the control registers
@@ -258,11 +268,6 @@ dict for {net count} $counts {
 if {$write_threshold eq ""} {
     error "erase: no write enable common to the threshold flops"
 }
-set control_reset ""
-for {set bit 0} {$bit < 8} {incr bit} {
-    set net [pin_net [register u_control.threshold_q\[$bit\]] RESET_B]
-    if {$control_reset eq "" || [loads $net] < [loads $control_reset]} { set control_reset $net }
-}
 set write_data [q u_registers.data_q\[8\]]
 
 # ERASE: the sequencer's first spare flop, on a free-running leaf of clk, with a spare mux to hold it
@@ -271,6 +276,24 @@ set erase [pin_net $erase_flop Q]
 if {![string match clknet_leaf*_clk [[pin_net $erase_flop CLK] getName]]} {
     error "erase: [$erase_flop getName] is not on a leaf of clk"
 }
+
+# Its reset is that of the control registers on rst_n alone, from the reset buffer nearest to it
+# that has room for one more load.
+set control_reset ""
+foreach name [dict keys $registers] {
+    if {![regexp {^u_control\.(threshold_q|idle_limit_q|enable_q|mode_q|constellation_q|guard_q)} $name]} continue
+    set net [pin_net [register $name] RESET_B]
+    if {[loads $net] >= 8} continue
+    set reach [distance [inst_centre [driver $net]] [inst_centre $erase_flop]]
+    if {$control_reset eq "" || $reach < $control_reach} {
+        set control_reset $net
+        set control_reach $reach
+    }
+}
+if {$control_reset eq ""} {
+    error "erase: every reset net of the control registers has eight loads"
+}
+
 lassign [spare_gate mux2 $hold_group "ERASE hold" \
     [list A0 $erase A1 $write_data S $write_threshold] erase_next] hold_mux hold_net
 hook [$erase_flop findITerm D] $hold_net
@@ -293,7 +316,7 @@ foreach pin {A1 A2 B1 B2} {
     if {[string match sg13g2_a21oi_* [master [driver $net]]]} { set next [driver $net] }
 }
 if {$next eq ""} { error "erase: no a21oi in the cone of u_control.data_q\[8\]" }
-if {[pin_net $next B1] ne [q u_registers.write_q]} {
+if {[unbuffered [pin_net $next B1]] ne [q u_registers.write_q]} {
     error "erase: [$next getName] is not gated by the write flag"
 }
 set select ""
@@ -304,7 +327,7 @@ foreach iterm [$threshold(7) getITerms] {
     set out [pin_net $inst Y]
     foreach load [$out getITerms] {
         if {[$load isInputSignal] && [string match sg13g2_a21oi_* [master [$load getInst]]] && \
-                [pin_net [$load getInst] B1] eq [q u_registers.write_q]} {
+                [unbuffered [pin_net [$load getInst] B1]] eq [q u_registers.write_q]} {
             set select [partner $iterm]
         }
     }
@@ -318,22 +341,25 @@ lassign [spare_gate and2 $read_group "ERASE read term" \
     [list A $term B $read_n] erase_read_term] read_and read_term
 hook $term_pin $read_term
 
-# ID 0x49434905 -> 0x49434906. Bit 0 takes the ID read term through the B input of its nand2,
-# which is tied high instead. Bit 1 adds the term: its o21ai's B1 is AND-ed with the inverted ID
-# read, so the new gate drives nothing else.
+# ID 0x49434905 -> 0x49434906. Bit 0's o21ai takes the ID read term through B1 of the a21oi on
+# its own B1, which is tied low instead. Bit 1's output inverter gives way to a nand2 of its AOI and
+# the inverted ID read, which adds the term.
 set flop0 [register u_registers.read_data_q\[0\]]
-set nand0 [driver [pin_net $flop0 D]]
-expect_master $nand0 sg13g2_nand2_*
-set id_read_n [pin_net $nand0 B]
-expect_master [driver $id_read_n] sg13g2_nand3b_*
+set oai0 [driver [pin_net $flop0 D]]
+expect_master $oai0 sg13g2_o21ai_*
+set aoi0 [driver [pin_net $oai0 B1]]
+expect_master $aoi0 sg13g2_a21oi_*
+set id_inverter [driver [pin_net $aoi0 B1]]
+expect_master $id_inverter sg13g2_inv_*
+set id_read_n [pin_net $id_inverter A]
 set flop1 [register u_registers.read_data_q\[1\]]
-set oai1 [driver [pin_net $flop1 D]]
-expect_master $oai1 sg13g2_o21ai_*
-set b1_pin [$oai1 findITerm B1]
-set b1 [$b1_pin getNet]
-lassign [spare_gate and2 $read_group "ID bit 1" [list A $b1 B $id_read_n] id_bit1] id_and id_net
-hook $b1_pin $id_net
-hook [$nand0 findITerm B] [tie_net $id_and high]
+set inverter1 [driver [pin_net $flop1 D]]
+expect_master $inverter1 sg13g2_inv_*
+set aoi1 [driver [pin_net $inverter1 A]]
+expect_master $aoi1 sg13g2_a22oi_*
+lassign [spare_gate nand2 $read_group "ID bit 1" [list A [pin_net $aoi1 Y] B $id_read_n] id_bit1] id_nand id_net
+hook [$flop1 findITerm D] $id_net
+hook [$aoi0 findITerm B1] [tie_net $id_nand low]
 
 # CSI of the stage 11 tag, cut where its functional loads begin. A net that runs through one
 # buffer from far west is followed to the buffer's output, where the zeroing gate can sit east.
@@ -372,14 +398,27 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set lower [output_net $inst erase_below_$bit]
 }
 
-# Zeroing, each bit in a group beside its loads: and2, or nand2 and an inverter where the group's
-# and2 are taken. A kill gate, nand(ERASE, below), in each of two groups drives its side's bits.
+# Zeroing of each bit: and2, mux2 with a low input, or nand2 or a21oi and an inverter. A kill gate,
+# nand(ERASE, below), drives the bits of its group.
 dict for {kill_group bits} $zeroing {
     lassign [spare_gate nand2 $kill_group "kill, $kill_group side" [list A $erase B $lower] \
         erase_keep_$kill_group] kill keep
     foreach {bit group kind} $bits {
         if {$kind eq "and2"} {
             lassign [spare_gate and2 $group "zeroing, CSI bit $bit" [list A $csi($bit) B $keep] erase_csi_$bit] gate out
+        } elseif {$kind eq "mux2"} {
+            set gate [take [pick mux2 $group] "zeroing, CSI bit $bit"]
+            foreach {pin net} [list A0 [tie_net $gate low] A1 $csi($bit) S $keep] {
+                hook [$gate findITerm $pin] $net
+            }
+            set out [output_net $gate erase_csi_$bit]
+        } elseif {$kind eq "a21oi"} {
+            set gate [take [pick a21oi $group] "zeroing, CSI bit $bit, inverted"]
+            foreach {pin net} [list A1 $csi($bit) A2 $keep B1 [tie_net $gate low]] {
+                hook [$gate findITerm $pin] $net
+            }
+            set inverted [output_net $gate erase_csi_n_$bit]
+            lassign [spare_gate inv $group "zeroing, CSI bit $bit" [list A $inverted] erase_csi_$bit] gate out
         } else {
             lassign [spare_gate nand2 $group "zeroing, CSI bit $bit, inverted" [list A $csi($bit) B $keep] \
                 erase_csi_n_$bit] gate inverted

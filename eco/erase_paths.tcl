@@ -17,15 +17,15 @@ source $rc_file
 read_spef $folder/final_$corner.spef
 
 # Compare and zeroing (the kill nets), the ERASE register and its read, the ID bit
-set groups {
-    "compare into the output FIFO" {-through erase_below_7}
-    "CSI zeroing, u_output side" {-through erase_keep_u_output}
-    "CSI zeroing, u_transform_0 side" {-through erase_keep_u_transform_0}
-    "ERASE register" {-to spare_u_sequencer_flop_0/D}
-    "ERASE read" {-through erase_read_term}
-    "ID bit 1" {-through id_bit1}
-    "equalizer inputs" {-from eq_data*}
+set groups [list "compare into the output FIFO" {-through erase_below_7}]
+set kill_nets [get_nets -quiet erase_keep_*]
+if {$kill_nets eq ""} { error "no kill net erase_keep_* in $folder" }
+foreach net $kill_nets {
+    set side [string range [get_full_name $net] [string length erase_keep_] end]
+    lappend groups "CSI zeroing, $side side" [list -through [get_full_name $net]]
 }
+lappend groups "ERASE register" {-to spare_u_sequencer_flop_0/D} "ERASE read" {-through erase_read_term} \
+    "ID bit 1" {-through id_bit1} "equalizer inputs" {-from eq_data*}
 
 set stream [open $::env(PATHS_OUT) w]
 puts $stream "Paths of the ERASE change in $folder at the $corner corner, mode func (times in ns)"
