@@ -343,21 +343,25 @@ set domains {}
 for {set index 0} {$index < $scan_chains_clk + $scan_chains_pclk} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set chain {}
-    set gate_output ""
     while {$net ne "NULL" && [llength $chain] <= 100000} {
         set next ""
+        set gate_outputs {}
         foreach iterm [sinks_through_buffers $net] {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD" && [[$inst getMaster] getName] in $scan_masters} { set next $inst }
-            if {$pin eq "A" && [[$inst getMaster] getName] in $scan_out_gates} { set gate_output [[$inst findITerm X] getNet] }
+            if {$pin eq "A" && [[$inst getMaster] getName] in $scan_out_gates} { lappend gate_outputs [[$inst findITerm X] getNet] }
         }
         if {$next eq ""} break
         lappend chain $next
         set net [[$next findITerm Q] getNet]
     }
     set out [$block findBTerm "scan_out\[$index\]"]
-    set reaches [expr {$gate_output ne "" && $gate_output ne "NULL" && [drives_port $gate_output $out]}]
+    # The chain's last flop may also drive functional gates of the scan-out gate's type
+    set reaches 0
+    foreach gate_output $gate_outputs {
+        if {$gate_output ne "NULL" && [drives_port $gate_output $out]} { set reaches 1 }
+    }
     if {![llength $chain] || !$reaches} {
         lappend problems "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
         continue
