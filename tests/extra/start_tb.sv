@@ -647,9 +647,12 @@ module ici_start_tb;
       "start_race":  start_race();
       default:       $fatal(1, "unknown test %s, expected mode_change or start_race", test_name);
     endcase
-    if (errors > 0)
+    if (errors > 0) begin
+      $display("BENCH FAIL");
       $fatal(1, "%s: FAIL, %0d errors", test_name, errors);
+    end
     $display("ici_start_tb %s PASS", test_name);
+    $display("BENCH PASS");
     $finish;
   end
 
