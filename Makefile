@@ -16,6 +16,11 @@ FLOW_SETTINGS ?=
 FLOW_BACKEND_SETTINGS ?=
 PIN_SOURCE_DEF ?=
 export FLOW_SETTINGS FLOW_BACKEND_SETTINGS PIN_SOURCE_DEF
+
+# The base keeps the signal pins of release 1.0, which chip integration has
+# fixed (written by scripts/pin_table.py from that release's final DEF)
+PIN_TABLE ?= flow/pins_release_1_0.txt
+export PIN_TABLE
 # FLOW_STAGE_DIR and FLOW_SETTINGS may each name several, the first stage script found serving.
 stage_script = $(firstword $(wildcard $(addsuffix /$(1).tcl,$(FLOW_STAGE_DIR))) flow/$(1).tcl)
 
@@ -63,7 +68,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 STAGES := floorplan macros pins power scan_swap global_place scan_stitch spares detail_place
 input_floorplan := $(SYNTH_NETLIST)
 input_macros := $(FLOW_DIR)/floorplan.odb
-input_pins := $(FLOW_DIR)/macros.odb $(PIN_SOURCE_DEF)
+input_pins := $(FLOW_DIR)/macros.odb $(PIN_SOURCE_DEF) $(PIN_TABLE)
 input_power := $(FLOW_DIR)/pins.odb $(if $(PIN_SOURCE_DEF),$(REPORTS)/pins_check.txt)
 input_scan_swap := $(FLOW_DIR)/power.odb
 input_global_place := $(FLOW_DIR)/scan_swap.odb
@@ -216,14 +221,12 @@ power-table:
 	    --rst $(POWER_RUN)/power_table.rst --csv $(POWER_RUN)/power_table.csv > /dev/null
 	@cat $(POWER_RUN)/power_table.rst
 
-# The released revisions are held to their rows of runs/signoff.csv, and make
-# signoff records the figures of the speed grade's metal revision
-# (FAST_ECO_SIGNOFF_RECORD). It runs alone, so that no other run reads the file
-# while it is written. SIGNOFF_RECORD=--record renews the base and the release 1.0
-# ECO revision, and ECO_ID_SIGNOFF_RECORD=--record the release 1.1 one,
-# LP_SIGNOFF_RECORD=--record the release 2.0 derivative, COMPACT_SIGNOFF_RECORD=--record
-# the release 3.0 one and FAST_SIGNOFF_RECORD=--record the release 4.0 one, after a
-# change that moves them.
+# Every revision is held to its rows of runs/signoff.csv. After a change that
+# moves them, SIGNOFF_RECORD=--record renews the base and the release 1.0 ECO
+# revision, ECO_ID_SIGNOFF_RECORD the release 1.1 one, LP_SIGNOFF_RECORD the
+# low-power derivative, COMPACT_SIGNOFF_RECORD the compact one,
+# FAST_SIGNOFF_RECORD the speed grade and FAST_ECO_SIGNOFF_RECORD its metal
+# revision. A run that records must not overlap another that reads the file.
 SIGNOFF_RECORD ?=
 ECO_ID_SIGNOFF_RECORD ?=
 

@@ -19,7 +19,7 @@ COMPACT_BACKEND_SETTINGS ?= compact/backend_settings.tcl compact/balance_gates.t
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR) RTL="$(COMPACT_RTL)" PNR_THREADS=$(COMPACT_THREADS) \
     FLOW_STAGE_DIR="$(COMPACT_STAGE_DIR)" FLOW_SETTINGS="$(COMPACT_SETTINGS)" \
     FLOW_BACKEND_SETTINGS="$(COMPACT_BACKEND_SETTINGS)" PIN_SOURCE_DEF= SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
-    LP_SUBMAKE=1 COMPACT_SUBMAKE=1
+    PIN_TABLE=compact/pins_release_3_0.txt LP_SUBMAKE=1 COMPACT_SUBMAKE=1
 
 # The rules below belong to the calling make alone, as those of the low-power derivative do
 ifndef COMPACT_SUBMAKE

@@ -75,7 +75,13 @@ if {[llength $missing] || [llength $placed] != [llength [lsort -unique $placed]]
     error "pin groups miss [lrange $missing 0 9] or name a port twice"
 }
 
-place_pins -hor_layers [lsort -unique [concat $west_layers $east_layers]] -ver_layers $south_layers
+# place_pins orders the groups by the netlist, so a new netlist moves them.
+# Release 3.0's pins, which chip integration has fixed, come from its table.
+if {$pin_table eq ""} {
+    place_pins -hor_layers [lsort -unique [concat $west_layers $east_layers]] -ver_layers $south_layers
+} else {
+    place_pins_from_table $pin_table
+}
 
 set report [open $build_dir/reports/pins.txt w]
 puts $report "west $west_from $west_to"

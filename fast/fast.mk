@@ -23,7 +23,7 @@ FAST_BACKEND_SETTINGS ?= compact/backend_settings.tcl compact/balance_gates.tcl 
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR) RTL="$(FAST_RTL)" PNR_THREADS=$(FAST_THREADS) \
     SDC=$(FAST_SDC) SDC_FILES="$(FAST_SDC_FILES)" \
     FLOW_STAGE_DIR="$(FAST_STAGE_DIR)" FLOW_SETTINGS="$(FAST_SETTINGS)" \
-    FLOW_BACKEND_SETTINGS="$(FAST_BACKEND_SETTINGS)" PIN_SOURCE_DEF=$(FAST_DIR)/pin_source.def \
+    FLOW_BACKEND_SETTINGS="$(FAST_BACKEND_SETTINGS)" PIN_SOURCE_DEF=$(FAST_DIR)/pin_source.def PIN_TABLE= \
     SIGNOFF_CONFIG=$(FAST_CONFIG) LP_SUBMAKE=1 COMPACT_SUBMAKE=1 FAST_SUBMAKE=1
 
 # The rules below belong to the calling make alone, as those of the other derivatives do

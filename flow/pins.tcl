@@ -35,7 +35,14 @@ set south_from [microns [expr {[$channel_west xMax] + $halo}]]
 set south_to [microns [expr {[$channel_east xMin] - $halo}]]
 set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_from-$south_to
 
-place_pins -hor_layers [lsort -unique [concat $west_layers $east_layers]] -ver_layers $south_layers
+# place_pins orders the pins of a region by the netlist, so a new netlist
+# moves them. A layout that must keep the pins of an integrated one takes
+# them from its table (PIN_TABLE).
+if {$pin_table eq ""} {
+    place_pins -hor_layers [lsort -unique [concat $west_layers $east_layers]] -ver_layers $south_layers
+} else {
+    place_pins_from_table $pin_table
+}
 
 set report [open $build_dir/reports/pins.txt w]
 puts $report "west $west_from $west_to"

@@ -66,6 +66,7 @@ set south_pins {clk pclk rst_n presetn apb_* bist_* scan_*}
 set west_layers {Metal3 Metal5}
 set east_layers {Metal3 Metal5}
 set south_layers {Metal2 Metal4}
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : ""}]
 
 # Power grid
 set rail_width 0.44
@@ -135,6 +136,32 @@ proc load_stage {name} {
 
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
+}
+
+# Signal pins from a table of scripts/pin_table.py, which must name exactly the block's ports
+proc place_pins_from_table {path} {
+    set table [dict create]
+    set stream [open $path]
+    foreach line [split [read $stream] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 6} { error "$path: cannot read '$line'" }
+        lassign $line port layer x y width height
+        dict set table $port [list $layer $x $y $width $height]
+    }
+    close $stream
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        lappend ports [$bterm getName]
+    }
+    if {[lsort $ports] ne [lsort [dict keys $table]]} {
+        error "pins: the ports differ from those of $path"
+    }
+    foreach port $ports {
+        lassign [dict get $table $port] layer x y width height
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    }
+    puts "pins: [llength $ports] placed from $path"
 }
 
 # A derivative's own settings, on top of these, in the order given

@@ -19,7 +19,7 @@ LP_BACKEND_SETTINGS ?= lp/backend_settings.tcl
 # could rebuild that revision from the derivative's database.
 LP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_DIR) RTL="$(LP_RTL)" PNR_THREADS=$(LP_THREADS) \
     FLOW_STAGE_DIR=$(LP_STAGE_DIR) FLOW_SETTINGS=$(LP_SETTINGS) FLOW_BACKEND_SETTINGS=$(LP_BACKEND_SETTINGS) \
-    PIN_SOURCE_DEF=$(LP_DIR)/pin_source.def LP_SUBMAKE=1
+    PIN_SOURCE_DEF=$(LP_DIR)/pin_source.def PIN_TABLE= LP_SUBMAKE=1
 
 # The rules below belong to the calling make alone. In the make of the stages,
 # FLOW_DIR is the derivative's, so the rule for the pin source would reach the
