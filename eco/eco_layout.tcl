@@ -157,8 +157,37 @@ set edge [gate sg13g2_nor2b_1 [list A [q u_control.request_held] B_N [q u_contro
 set access [gate sg13g2_and3_1 [list A $edge B [q u_preset_in_clk.stage2] C $select] $control]
 # stopped_flag leaves reset set, so its flop holds the complement.
 set halted [gate sg13g2_nor2_1 [list A [q u_sequencer.stopped_flag] B [q u_control.enable_q]] $control]
-# write_q already drives six inputs of the base, so the three new loads share one buffer.
-set write [gate sg13g2_buf_2 [list A [q u_registers.write_q]] $control]
+# The three new loads of write_q share one buffer, which takes write_q from the net nearest to
+# the control flops, among write_q and the outputs of the buffers that repair put on it, that has
+# room for one more load.
+proc copies {net} {
+    set list [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend list {*}[copies [pin_net $inst X]]
+        }
+    }
+    return $list
+}
+set write_source ""
+lassign [$control getLocation] control_x control_y
+foreach net [copies [q u_registers.write_q]] {
+    if {[loads $net] >= 8} continue
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [expr {abs($x - $control_x) + abs($y - $control_y)}]
+    }
+    if {$write_source eq "" || $reach < $write_reach} {
+        set write_source $net
+        set write_reach $reach
+    }
+}
+if {$write_source eq ""} { error "eco: write_q and its buffers have no room for a load" }
+set write [gate sg13g2_buf_2 [list A $write_source] $control]
 set write_threshold [gate sg13g2_and3_1 [list A $access B $write C $halted] $control]
 set read_threshold [gate sg13g2_nor2b_1 [list A $write B_N $access] $control]
 set refused [gate sg13g2_nor2b_1 [list A $halted B_N $write] $control]
