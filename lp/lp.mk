@@ -49,7 +49,9 @@ $(LP_SRC)/patched: $(ECO_PATCH) $(ECO_ID_PATCH) $(LP_ID_PATCH) $(LP_PATCH) $(RTL
 
 $(LP_RTL): $(LP_SRC)/patched
 
-$(LP_DIR)/pin_source.def: $(LP_PIN_SOURCE)
+# Copied whenever its content differs, because make can miss the start's
+# DEF being written again in the same run
+$(LP_DIR)/pin_source.def: $(LP_PIN_SOURCE) FORCE
 	@mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
