@@ -16,6 +16,8 @@ release 3.0, and rows F4 and F5 from a review of the plan for the faster
 speed grade of release 4.0, which recomputed its budgets and found no
 serious fault. Rows G1 and G2 come from a review of release 4.0, and rows
 E1 to E4 from a review of the plan for its metal revision, release 4.1.
+Rows H1 and H2 are faults of the control logic that were found after
+release 4.1 in every revision, and mended in release 5.0.
 
 .. list-table::
    :header-rows: 1
@@ -520,12 +522,15 @@ E1 to E4 from a review of the plan for its metal revision, release 4.1.
        both places would load a size-1 spare with about 0.37 pF against
        0.3 pF, and the compare could arrive 8.2 to 8.7 ns after the clock.
      - high
-     - Each CSI bit is cut where its functional loads begin, bit 4 after
-       its first buffer at x = 2,145 um, so all eight zeroing gates sit
-       east, beside their loads. Two kill gates each drive one side's
-       zeroing gates. Timing rests on the routed metal revision.
+     - Each CSI bit is cut where its functional loads begin (in release
+       4.1, bit 4 after its first buffer at x = 2,145 um), and the zeroing
+       gates sit in the spare group nearest to the loads. In release 5.0's
+       layout the loads lie between x = 2,760 and 3,070 um, and one kill
+       gate in ``u_transform_0``'s group drives all eight zeroing gates
+       beside it. Timing rests on the routed metal revision.
      - the metal revision's path excerpts at both corners and sign-off's
-       slew, capacitance and timing checks (``runs/11_fast_eco.rst``)
+       slew, capacitance and timing checks (``runs/11_fast_eco.rst``,
+       ``runs/12_control_fixes.rst``)
    * - E2
      - The locked bench fails as it stands: its threshold test writes
        0xFFFF_FF5A and expects 0x5A, which now reads 0x15A and sets ERASE,
@@ -557,3 +562,27 @@ E1 to E4 from a review of the plan for its metal revision, release 4.1.
      - Counted: 32 gates and one flop, with the ID's bit 0 tied by a spare
        tie cell.
      - the spare table in ``runs/11_fast_eco.rst``
+   * - H1
+     - One CONTROL write that sets enable and 2K or 4K after an 8K run
+       (no ``rst_n`` between) gave the first symbol ``first`` = 0. The
+       first-symbol flag was cleared by the first carrier of every symbol,
+       8K included, and set again only by the release of a held symbol,
+       which 8K never makes. The symbol was held, iterated against buffers
+       of the 8K run and sent about 29,000 cycles later with wrong words.
+     - high
+     - The flag is cleared only by the first carrier of a buffered (2K or
+       4K) symbol, in ``ici_sequencer.v`` and in the low-power patch's copy.
+     - ``tests/extra/start_tb.sv`` ``+test=mode_change`` in every
+       revision's sign-off configuration; it fails on release 4.1's RTL
+   * - H2
+     - A CONTROL start and a ``bist_start`` edge that reach the clk domain
+       in the same cycle: the memory test was accepted with the registered
+       enable still clear, the start was taken without PSLVERR, and one
+       cycle later the test start cleared enable. The canceller stayed
+       stopped under a running test and software saw no error.
+     - high
+     - The control half tells the memory test which cycle writes a start,
+       and an edge in that cycle is refused, so the start is taken. The
+       enable clear on a test start could no longer act and was removed.
+     - ``tests/extra/start_tb.sv`` ``+test=start_race`` in every
+       revision's sign-off configuration; it fails on release 4.1's RTL

@@ -446,6 +446,10 @@ Requests that meet
    * - CONTROL write that changes mode, constellation or guard while the
        canceller is not stopped
      - PSLVERR, no change
+   * - one CONTROL write that changes the mode and sets ``enable`` after a
+       run in another mode (8K to 2K or 4K, say), with no ``rst_n`` between
+     - a start like any other: the first symbol is sent as it came, and no
+       buffer of the earlier run is used
    * - stop (``enable`` cleared) in the middle of a symbol
      - the symbol is completed, then ``eq_ready`` stays low; a held symbol
        is sent as it came; STATUS.stopped rises when the last word has left
@@ -458,6 +462,12 @@ Requests that meet
      - PSLVERR, stays stopped
    * - ``bist_start`` while not stopped or during a test
      - refused, ``bist_done`` and ``bist_fail`` high the next cycle
+   * - CONTROL write that sets ``enable`` and a ``bist_start`` rising edge
+       close together
+     - one of the two is refused: either the canceller starts and the edge
+       is refused as above, or the test starts and the write ends with
+       PSLVERR and changes nothing; when the write lands in the clk domain
+       in the cycle that samples the edge, the start is taken
    * - ``dm_ready`` low for any time
      - no word is lost; ``eq_ready`` falls once the buffers are full, and
        the idle count stops while ``eq_ready`` is low, so cancellation is

@@ -275,8 +275,11 @@ buffer ``s mod 3`` counted from the last reset, so the buffer that is written
 next always holds the oldest symbol. A symbol is cancelled only when both
 neighbours are in the buffers, and symbols always leave in arrival order.
 
-- The first symbol after a start has no predecessor. It is sent as it came,
-  as soon as it has arrived, and is kept as symbol n-1 for its successor.
+- The first symbol after a start has no predecessor, whatever mode the
+  canceller ran in before. It is sent as it came, as soon as it has arrived,
+  and is kept as symbol n-1 for its successor. Only the first carrier of a
+  buffered (2K or 4K) symbol clears the first-symbol flag, so an 8K run
+  leaves it set for the next start.
 - A symbol with a predecessor is held until its successor has arrived. The
   iteration on it then starts, and it is sent after its write-back.
 - A held symbol whose successor does not start within the idle limit, or
@@ -660,7 +663,9 @@ tester controls them.
 
 The memory BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down
 r1 w0; up r0) with solid data on all twelve macros through their BIST pins at
-full speed. The six 2048x64 macros run together, the two-port macros run the
+full speed. An edge of ``bist_start`` starts a test only while the canceller
+is stopped with enable clear and no CONTROL write sets enable in that cycle,
+so a start and an edge in the same cycle give the start and refuse the edge. The six 2048x64 macros run together, the two-port macros run the
 test on port A and then on port B, and the twiddle tables run once. A test
 takes 20,480 cycles plus a few cycles of pipeline. Read data is compared in
 the capture flops at each macro's pins, one cycle after the read, so only

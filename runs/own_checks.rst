@@ -406,3 +406,32 @@ which were seen failing there; they were not given a bad input again. On
 its way it stopped twice on the start itself: on two copies of the
 threshold write enable, where it expected one, and on a spare cell that was
 still dont_touch.
+
+Checks of release 5.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``tests/extra/start_tb.sv`` ``+test=mode_change``
+     - release 4.1's RTL (commit 12809fe), in Verilator and in the
+       simulator, at 10.937 and 9.114 ns
+     - ``the first symbol was held: no demapper word within 24 cycles of
+       its last carrier``, exit 1
+   * - ``tests/extra/start_tb.sv`` ``+test=start_race``
+     - the same RTL
+     - ``offset 2: write completed without PSLVERR, CONTROL reads
+       00000014 ... STATUS reads 0000000a``, exit 1
+   * - scan check of ``scripts/check_floorplan.tcl``, now taking any
+       scan-out gate on a chain's last net
+     - a copy of the speed grade's final DEF whose ``scan_out[1]`` lost
+       its port buffer
+     - ``chain 1 does not run from scan_in[1] to scan_out[1]``, FAIL
+   * - pin tables (``place_pins_from_table`` in the pins stage)
+     - the base's table without ``eq_data[5]``, in a copy of the stage's
+       folder
+     - ``pins: the ports differ from those of ...``, the stage stops before
+       it saves
