@@ -19,6 +19,10 @@ proc worst {side} {
     tcl::mathfunc::min {*}[lmap scene [sta::scenes] { worst_slack -$side -scene [$scene name] }]
 }
 set limits [expr {[file size $reports/eco_limits_before.txt] > 0}]
+
+# A level that states routed_slew_margin repairs slew and capacitance on the routed wires with that
+# margin, because sign-off's slow corner takes 1.12 times the nominal capacitance of this extraction.
+set slew_margin [expr {[info exists routed_slew_margin] ? $routed_slew_margin : 0}]
 set added 0
 set changed 0
 set touched {}
@@ -28,7 +32,7 @@ set hold_floor [expr {[info exists routed_hold_margin] ? $routed_hold_margin : 0
 set eco_hold_margin [expr {[info exists routed_hold_margin] ? $routed_hold_margin : $hold_margin}]
 set hold_before [worst min]
 set hold_cells 0
-if {[worst max] >= 0 && $hold_before >= $hold_floor && !$limits} {
+if {[worst max] >= 0 && $hold_before >= $hold_floor && !$limits && $slew_margin == 0} {
     puts "eco: nothing to fix on the routed database"
 } else {
     set placed [dict create]
@@ -38,13 +42,16 @@ if {[worst max] >= 0 && $hold_before >= $hold_floor && !$limits} {
 
     remove_fillers
     global_route -start_incremental
-    if {$limits} {
-        repair_design
+    if {$limits || $slew_margin > 0} {
+        repair_design -slew_margin $slew_margin
     }
     if {[worst max] < 0} {
         repair_timing -setup -setup_margin 0 -skip_pin_swap
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    # A margin repair alone leaves hold alone unless it made an endpoint fall below the floor
+    if {$slew_margin == 0 || $hold_before < $hold_floor || [worst min] < $hold_floor} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
     detailed_placement
 
     # Wires of every net whose pins were added, resized or moved are routed again.
