@@ -190,6 +190,12 @@ module ici_control (
         constellation_q <= new_constellation;
         guard_q <= new_guard;
       end
+      // A test start also clears enable. The memory test accepts an edge only
+      // with enable clear and no start written in that cycle, so this never
+      // withdraws a start that has been answered.
+      if (bist_started) begin
+        enable_q <= 1'b0;
+      end
     end
   end
 
