@@ -242,9 +242,26 @@ for {set j 0} {$j < 6} {incr j} {
 # Derivative pass: CSI of the work carrier, compared beside the work tags
 set near_tags [register u_buffers.work_even_tag\[0\]]
 set threshold_buffers [lmap bit $threshold { gate sg13g2_buf_4 [list A $bit] $near_tags }]
+# A register output with no room for the new loads hands its scan input to a new buffer, which
+# then takes the new loads too.
+proc tap_for {net count near} {
+    if {[loads $net] + $count <= 8} { return $net }
+    set trunk [gate sg13g2_buf_2 [list A $net] $near]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+            $iterm disconnect
+            $iterm connect $trunk
+        }
+    }
+    if {[loads $net] > 8 || [loads $trunk] + $count > 8} {
+        error "eco: [$net getName] has no room for $count more loads"
+    }
+    return $trunk
+}
+
 set work_select {}
 foreach bit {0 1} {
-    set source [q u_sequencer.iteration_buffer\[$bit\]]
+    set source [tap_for [q u_sequencer.iteration_buffer\[$bit\]] 2 $near_tags]
     lappend work_select [list [gate sg13g2_buf_2 [list A $source] $near_tags] [gate sg13g2_buf_2 [list A $source] $near_tags]]
 }
 # Buffer 3 is never used, and reads the odd macro of buffer 2 as the RTL's default does.
