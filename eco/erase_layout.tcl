@@ -225,19 +225,11 @@ proc move_loads {iterms net} {
     }
 }
 
-# Spare groups of each part of the change. The control groups lie within 200 um of the threshold
-# and answer flops. The CSI loads of the output stage lie between x = 2,760 and 3,070 um, where no
-# group is, and u_transform_0's group, 100 to 490 um north of them, is the nearest. It zeroes all
-# eight bits behind one kill gate, the bits farthest from it on its and2 and mux2 cells. The
-# compare runs through the four groups between the threshold flops and that group, so that the
-# kill gate's input is the only long wire of the path.
+# The control, read and ID gates come from the register file's group, within 200 um of the
+# threshold and answer flops. The compare and zeroing groups are chosen below from the places of
+# the CSI loads, which move with every layout.
 set hold_group u_registers
 set read_group u_registers
-set compare_groups {u_output u_sequencer u_derivative u_mbist}
-set zeroing {
-    u_transform_0 {6 u_transform_0 and2 2 u_transform_0 and2 4 u_transform_0 mux2 1 u_transform_0 mux2
-                   5 u_transform_0 nand2 0 u_transform_0 nand2 3 u_transform_0 nand2 7 u_transform_0 a21oi}
-}
 
 # Control: THRESHOLD[7:0], its write enable and data, and the reset of the control registers
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -383,8 +375,76 @@ for {set bit 0} {$bit < 8} {incr bit} {
     puts "erase: CSI bit $bit cut at [$net getName], [llength $csi_loads($bit)] loads about $csi_point($bit)"
 }
 
+# Group plan. The group nearest to the CSI loads zeroes all eight bits behind one kill gate, the
+# bits farthest from it on its and2 and mux2 cells. The compare takes two bits a group through
+# four other groups, in the order that gives the shortest worst path: from the farther of a
+# group's threshold flops and CSI bits, through the later groups, to the zeroing group.
+set centres [dict create]
+dict for {name entry} $spares {
+    lassign $entry group kind inst
+    dict lappend centres $group [inst_centre $inst]
+}
+dict for {group points} $centres { dict set centres $group [mean $points] }
+set threshold_point [mean [lmap bit {0 1 2 3 4 5 6 7} { inst_centre [register u_control.threshold_q\[$bit\]] }]]
+set csi_centre [mean [lmap bit {0 1 2 3 4 5 6 7} { set csi_point($bit) }]]
+
+set zero_group ""
+dict for {group centre} $centres {
+    if {$group eq $hold_group} continue
+    set reach [distance $centre $csi_centre]
+    if {$zero_group eq "" || $reach < $zero_reach} {
+        set zero_group $group
+        set zero_reach $reach
+    }
+}
+set candidates [lmap group [lsort [dict keys $centres]] {
+    expr {$group in [list $hold_group $zero_group] ? [continue] : $group}
+}]
+
+proc plan_cost {plan} {
+    set worst 0.0
+    set after 0.0
+    set next [dict get $::centres $::zero_group]
+    for {set k 3} {$k >= 0} {incr k -1} {
+        set centre [dict get $::centres [lindex $plan $k]]
+        set after [expr {$after + [distance $centre $next]}]
+        set start [tcl::mathfunc::max [distance $::threshold_point $centre] \
+            [distance $::csi_point([expr {2 * $k}]) $centre] [distance $::csi_point([expr {2 * $k + 1}]) $centre]]
+        set worst [tcl::mathfunc::max $worst [expr {$start + $after}]]
+        set next $centre
+    }
+    return $worst
+}
+set compare_groups ""
+foreach first $candidates {
+    foreach second $candidates {
+        if {$second eq $first} continue
+        foreach third $candidates {
+            if {$third in [list $first $second]} continue
+            foreach fourth $candidates {
+                if {$fourth in [list $first $second $third]} continue
+                set cost [plan_cost [list $first $second $third $fourth]]
+                if {$compare_groups eq "" || $cost < $compare_cost} {
+                    set compare_groups [list $first $second $third $fourth]
+                    set compare_cost $cost
+                }
+            }
+        }
+    }
+}
+set order [lsort -real -decreasing -index 1 [lmap bit {0 1 2 3 4 5 6 7} {
+    list $bit [distance $csi_point($bit) [dict get $centres $zero_group]]
+}]]
+set bits {}
+foreach entry $order kind {and2 and2 mux2 mux2 nand2 nand2 nand2 a21oi} {
+    lappend bits [lindex $entry 0] $zero_group $kind
+}
+set zeroing [dict create $zero_group $bits]
+puts [format "erase: compare through %s (worst path %.0f um), zeroing in %s" \
+    [join $compare_groups {, }] $compare_cost $zero_group]
+
 # Compare CSI < THRESHOLD from the LSB, where the bits differ THRESHOLD decides, two bits a
-# group on a path from the threshold flops toward the output stage
+# group on a path from the threshold flops toward the zeroing group
 set lower ""
 for {set bit 0} {$bit < 8} {incr bit} {
     set group [lindex $compare_groups [expr {$bit / 2}]]
