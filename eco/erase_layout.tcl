@@ -375,8 +375,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
     puts "erase: CSI bit $bit cut at [$net getName], [llength $csi_loads($bit)] loads about $csi_point($bit)"
 }
 
-# Group plan. The group nearest to the CSI loads zeroes all eight bits behind one kill gate, the
-# bits farthest from it on its and2 and mux2 cells. The compare takes two bits a group through
+# Group plan. The group nearest to the CSI loads zeroes all eight bits behind two kill gates of
+# four bits each, the bits farthest from it on its and2 and mux2 cells. The compare takes two bits a group through
 # four other groups, in the order that gives the shortest worst path: from the farther of a
 # group's threshold flops and CSI bits, through the later groups, to the zeroing group.
 set centres [dict create]
@@ -435,34 +435,42 @@ foreach first $candidates {
 set order [lsort -real -decreasing -index 1 [lmap bit {0 1 2 3 4 5 6 7} {
     list $bit [distance $csi_point($bit) [dict get $centres $zero_group]]
 }]]
+set zeroing {}
 set bits {}
-foreach entry $order kind {and2 and2 mux2 mux2 nand2 nand2 nand2 a21oi} {
+foreach entry $order kind {and2 and2 mux2 mux2 nand2 nand2 a21oi a21oi} {
     lappend bits [lindex $entry 0] $zero_group $kind
+    if {[llength $bits] == 12} {
+        lappend zeroing $zero_group $bits
+        set bits {}
+    }
 }
-set zeroing [dict create $zero_group $bits]
 puts [format "erase: compare through %s (worst path %.0f um), zeroing in %s" \
     [join $compare_groups {, }] $compare_cost $zero_group]
 
 # Compare CSI < THRESHOLD from the LSB, where the bits differ THRESHOLD decides, two bits a
 # group on a path from the threshold flops toward the zeroing group
-set lower ""
-for {set bit 0} {$bit < 8} {incr bit} {
+# Bit 0 needs no select: below is THRESHOLD[0] AND NOT CSI[0], one gate after the threshold flop.
+set group [lindex $compare_groups 0]
+lassign [spare_gate inv $group "compare, CSI bit 0 inverted" [list A $csi(0)] erase_csi_inverted_0] inverter csi_n
+lassign [spare_gate and2 $group "compare, CSI < THRESHOLD to bit 0" [list A $threshold(0) B $csi_n] erase_below_0] \
+    gate lower
+for {set bit 1} {$bit < 8} {incr bit} {
     set group [lindex $compare_groups [expr {$bit / 2}]]
     lassign [spare_gate xor2 $group "compare, bits $bit differ" \
         [list A $csi($bit) B $threshold($bit)] erase_differ_$bit] xor differ
     set inst [take [pick mux2 $group] "compare, CSI < THRESHOLD to bit $bit"]
-    set below [expr {$bit == 0 ? [tie_net $inst low] : $lower}]
-    foreach {pin net} [list A0 $below A1 $threshold($bit) S $differ] {
+    foreach {pin net} [list A0 $lower A1 $threshold($bit) S $differ] {
         hook [$inst findITerm $pin] $net
     }
     set lower [output_net $inst erase_below_$bit]
 }
 
-# Zeroing of each bit: and2, mux2 with a low input, or nand2 or a21oi and an inverter. A kill gate,
-# nand(ERASE, below), drives the bits of its group.
-dict for {kill_group bits} $zeroing {
+# Zeroing of each bit: and2, mux2 with a low input, or nand2 or a21oi and an inverter. Each kill
+# gate, nand(ERASE, below), drives four bits.
+set kill_index 0
+foreach {kill_group bits} $zeroing {
     lassign [spare_gate nand2 $kill_group "kill, $kill_group side" [list A $erase B $lower] \
-        erase_keep_$kill_group] kill keep
+        erase_keep_${kill_group}_[incr kill_index]] kill keep
     foreach {bit group kind} $bits {
         if {$kind eq "and2"} {
             lassign [spare_gate and2 $group "zeroing, CSI bit $bit" [list A $csi($bit) B $keep] erase_csi_$bit] gate out
