@@ -583,6 +583,7 @@ release 4.1 in every revision, and mended in release 5.0.
      - high
      - The control half tells the memory test which cycle writes a start,
        and an edge in that cycle is refused, so the start is taken. The
-       enable clear on a test start could no longer act and was removed.
+       enable clear on a test start stays, and can no longer withdraw an
+       answered start.
      - ``tests/extra/start_tb.sv`` ``+test=start_race`` in every
        revision's sign-off configuration; it fails on release 4.1's RTL

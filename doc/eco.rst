@@ -1,6 +1,13 @@
 ECO revisions
 =============
 
+The three ECO revisions are scripts on the routed database of the revision
+that they change, so each is made again whenever that database is. In
+release 5.0 the base and the speed grade were laid out again with the two
+control fixes of design review rows H1 and H2, and the three scripts below
+ran on the new databases. Figures that depend on the layout are those of
+run 12 (``runs/12_control_fixes.rst``).
+
 CSI threshold, release 1.0
 --------------------------
 
@@ -359,9 +366,9 @@ The demodulator of the speed grade's chip wants weak carriers erased at the
 demapper. A carrier whose CSI goes out as zero gives soft bits of no weight,
 so a carrier that the channel has faded is neither trusted nor used to
 cancel its neighbours. The speed grade's base layers are fixed, so the
-change is made in metal on release 4.0's routed database with the spare
-cells of its units, as a seventh revision (``ici_fast_eco``, ID
-0x49434906). The six revisions of release 4.0 stay as they are.
+change is made in metal on the speed grade's routed database with the
+spare cells of its units, as a seventh revision (``ici_fast_eco``, ID
+0x49434906).
 
 Rule
 ~~~~
@@ -444,15 +451,16 @@ Spare cells
 ``eco/erase_layout.tcl`` builds the change from the spare cells that the
 low-power derivative placed in every unit. Each group has 4 ``nand2``,
 4 ``nor2``, 4 inverters, 2 ``mux2``, 2 ``a21oi``, 2 ``o21ai``, 2 ``and2``,
-2 ``xor2`` and 2 scan flops, all of size 1, with their tie cells. The stage
-takes 32 gates and one flop from six groups, and 231 spare cells stay free.
+2 ``xor2`` and 2 scan flops, all of size 1, with their tie cells. On the
+layout of release 5.0 the stage takes 34 gates and one flop from seven
+groups, and 229 spare cells stay free.
 
 .. list-table::
    :header-rows: 1
 
    * - function
      - cells
-     - groups
+     - groups (release 5.0)
    * - ERASE register and its hold
      - scan flop, ``mux2`` (select: the write enable of ``threshold_q``)
      - ``u_sequencer``, ``u_registers``
@@ -461,43 +469,57 @@ takes 32 gates and one flop from six groups, and 231 spare cells stay free.
        of ``u_control.data_q[8]``
      - ``u_registers``
    * - ID 0x49434906
-     - ``and2`` on bit 1; bit 0's ID input tied high
+     - ``nand2`` on bit 1; bit 0's ID term tied low
      - ``u_registers``
    * - CSI < THRESHOLD, from the LSB
-     - 8 ``xor2`` and 8 ``mux2``, two bits a group
-     - ``u_derivative``, ``u_sequencer``, ``u_output``, ``u_transform_0``
+     - bit 0: ``and2`` of THRESHOLD[0] and the inverted CSI bit; bits 1 to
+       7: ``xor2`` and ``mux2`` each
+     - ``u_output``, ``u_transform_0``, ``u_transform_1``,
+       ``u_transform_2``, two bits a group
    * - kill, ``nand(ERASE, below)``
-     - 2 ``nand2``, one for each side's zeroing gates
-     - ``u_output``, ``u_transform_0``
+     - 2 ``nand2``, four zeroing gates each
+     - ``u_mbist``
    * - zeroing of the eight CSI bits
-     - 6 ``and2``, and 2 ``nand2`` with an inverter each
-     - ``u_output``, ``u_transform_0``, ``u_mbist``
+     - 2 ``and2``, 2 ``mux2`` with a low input, 2 ``nand2`` and 2
+       ``a21oi`` with an inverter each
+     - ``u_mbist``
 
-The ERASE flop is ``spare_u_sequencer_flop_0``, within 50 um of the
-threshold flops and on the free-running leaf ``clknet_leaf_32_clk``. Its D
-takes the hold ``mux2``, and its reset the control registers' reset net
-with the fewest loads. Its scan input and enable are not touched, so it
-stays where it was in its chain. The register file's spare flops are on
-``pclk`` and the unit groups' behind unit gates that close while stopped,
-so neither could hold ERASE.
+The groups are chosen by the stage from the layout, because every layout
+of the speed grade puts the CSI loads elsewhere (x = 2,760 to 3,070 um on
+one trial layout, 3,355 to 3,683 um on release 5.0's). The group nearest to
+the centre of the loads zeroes all eight bits behind two kill gates, the
+bits farthest from it on its ``and2`` and ``mux2`` cells. The compare takes
+four other groups, not the register file's, in the order that gives the
+shortest worst path: from the farther of a group's threshold flops and CSI
+cut points, through the later groups, to the zeroing group. The stage
+tries all 3,024 orders and prints the one it takes. Bit 0 needs no select,
+since below is THRESHOLD[0] AND NOT CSI[0] there, so it is one gate after
+the threshold flop.
 
-The ID needs no new logic for bit 0, whose read cone ends in a ``nand2``
-that takes the inverted ID read term. That input is tied high by the
-register file group's tie cell, so bit 0 reads 0. Bit 1 takes the term
-through a spare ``and2`` that drives only the B1 input of its ``o21ai``, so
-bit 1 reads 1 on an ID read and is unchanged otherwise. The read of ERASE
-goes the same way into the ``a21oi`` of ``u_control.data_q[8]``'s cone,
-whose other inputs already hold the write flag and the read terms of the
-other registers. The THRESHOLD select is taken from bit 7's read cone,
-where it meets ``threshold_q[7]``.
+The ERASE flop is ``spare_u_sequencer_flop_0``, within 30 um of the
+threshold flops and on the free-running leaf ``clknet_leaf_38_clk``. Its D
+takes the hold ``mux2``, and its reset the control registers' ``rst_n`` net
+nearest to it that has room for one more load. Its scan input and enable
+are not touched, so it stays where it was in its chain. The register file's
+spare flops are on ``pclk`` and the unit groups' behind unit gates that
+close while stopped, so neither could hold ERASE.
+
+The ID is changed in the two read data flops' cones. Bit 0's cone ends in
+an ``o21ai`` whose B1 comes from an ``a21oi`` that takes the ID read term on
+its own B1. That input is tied low by the register file group's tie cell,
+so bit 0 reads 0. Bit 1's cone ends in an AOI and an inverter, and a spare
+``nand2`` of the AOI's output and the inverted ID read takes the
+inverter's place at the flop's D, so bit 1 reads 1 on an ID read and is
+unchanged otherwise. The read of ERASE goes into the ``a21oi`` of
+``u_control.data_q[8]``'s cone, whose other inputs already hold the write
+flag and the read terms of the other registers. The THRESHOLD select is
+taken from bit 7's read cone, where it meets ``threshold_q[7]``. Write
+enables are traced through any buffer that repair put on them.
 
 Each CSI bit is cut where its functional loads begin, and its zeroing gate
-drives those loads. For seven bits that is the stage 11 flop's output, and
-the scan input of the next flop in the chain stays on the flop. CSI bit 4
-(``stage11_tag[12]``) sits at x = 1,602 um, so it is cut after its first
-buffer (x = 2,145 um), whose net runs east to the FIFO. Bit 3's loads lie
-300 um east of its flop, where no group is, so its gate is a ``nand2`` and
-an inverter from the ``u_transform_0`` group, whose ``and2`` are taken.
+drives those loads, while the scan input of the next flop in the chain
+stays on the flop. A CSI net that runs through one buffer from the west is
+followed to that buffer's output (bits 6 and 7 in release 5.0).
 
 Layout
 ~~~~~~
@@ -517,7 +539,7 @@ again with its length.
 ``make fast-eco-paths`` the worst setup and hold of each part of the change
 and of ``eq_data[2]`` at both corners, and ``make fast-eco-touched`` the
 load, slew and slack of every net routed again. The figures of the run are
-in ``runs/11_fast_eco.rst``.
+in ``runs/12_control_fixes.rst``.
 
 Proof and tests
 ~~~~~~~~~~~~~~~
