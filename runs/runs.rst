@@ -145,3 +145,18 @@ have ideal clocks and estimated wires.
      - 968,262 (no cell added, removed, resized or moved); power 22.89 mW
        at 9.114 ns
      - ``11_fast_eco.rst``
+   * - 12
+     - control fixes in every revision (release 5.0): base and derivatives
+       from synthesis with the pins of releases 1.0 and 3.0, the three ECO
+       revisions by their scripts; all seven from a clean checkout, whole
+       sign-off PASS
+     - +0.124 (metal revision and speed grade, equalizer inputs at 9.114 ns),
+       +0.503 (compact), +0.957 (low-power), +1.612 to +1.614 (base, ECO
+       revisions)
+     - 0
+     - +0.016 (low-power, shift, fast); +0.083 to +0.087 in the others
+     - 0 at detailed route
+     - 0
+     - 950,693 (base) to 966,558 (speed grade); power 19.10 (low-power) to 22.66 mW
+       (speed grade)
+     - ``12_control_fixes.rst``
