@@ -112,14 +112,15 @@ incrementally, followed by the antenna check and filler placement.
        decision muxes
    * - derivative compares
      - 8 buffers, 4 select buffers, 16 CSI muxes (mux4), 2 compares of 15
-       gates, 2 lane gates
+       gates, 2 lane gates, and in release 5.0 one buffer that takes over
+       the scan input of ``iteration_buffer[0]``, which has no room for the
+       select buffers' loads
    * - compare flops
      - 2
 
 The eight THRESHOLD flops sit on the ungated control leaves that clock
-IDLE_LIMIT and the twiddle registers (leaves 85, 94, 95, 103, 106, 117 and
-120 in run 05, two of them on leaf 106), and the two compare flops on the
-buffer manager's leaves of the work tags (244 and 245). Each new flop is stitched into its chain just ahead of a flop of the
+IDLE_LIMIT and the twiddle registers, and the two compare flops on the
+buffer manager's leaves of the work tags. Each new flop is stitched into its chain just ahead of a flop of the
 same leaf, which is listed in ``build/eco/reports/eco_cells.txt``. The 150
 spare gates are not needed and stay tied.
 
@@ -129,14 +130,14 @@ spare gates are not needed and stay tied.
    * - figure
      - ECO
      - limit
-   * - cells added
-     - 169 (159 gates, 10 flops)
+   * - cells added (release 5.0, run 12)
+     - 170 (160 gates, 10 flops)
      - 300 added or moved (goal of ``signoff/ici_eco.toml``)
    * - cells moved, resized, removed
      - 0, 0, 0
      -
    * - nets rerouted
-     - 468 by the sign-off command's count (364 whose wires were removed,
+     - 442 by the sign-off command's count (362 whose wires were removed,
        the rest changed by the router around them)
      -
    * - router violations, antenna violations
@@ -354,8 +355,8 @@ and TopVia1 as frozen layers. Its goals are these.
    * - ``nets_rerouted``
      - recorded
 
-Against the base the count stays that of release 1.0, 169 cells added of
-the 300 allowed. ``signoff/ici_eco.toml`` is unchanged and still judges the
+Against the base the count is 170 cells added of the 300 allowed in release
+5.0 (169 in release 1.0). ``signoff/ici_eco.toml`` is unchanged and still judges the
 release 1.0 ECO revision against the base, and ``make signoff`` runs it
 beside ``signoff/ici_eco_id.toml``.
 
@@ -604,6 +605,7 @@ keeps the base layers, placement, clock tree, pins, pin order, outline and
 ports, with TopMetal1 and TopVia1 as frozen layers, and its goals are zero
 cells added, removed and resized, with the count of rerouted nets recorded.
 
-Run 11 gave SIGNOFF PASS on this configuration from a clean checkout, with
-no cell added, removed or resized and 95 nets rerouted, and the release run
-passed too (``runs/11_fast_eco.rst``).
+Run 11 gave SIGNOFF PASS on this configuration from a clean checkout of
+release 4.1, and the release run passed too (``runs/11_fast_eco.rst``). Run
+12 gave SIGNOFF PASS on release 5.0's metal revision, with no cell added,
+removed or resized and 101 nets rerouted (``runs/12_control_fixes.rst``).

@@ -23,8 +23,38 @@ derivative's function with its own ID and ``clk`` at 9.114 ns (109.71 MHz),
 laid out again from synthesis, and drops in for the compact derivative. The
 metal revision of the speed grade, release 4.1, erases the CSI of weak
 carriers at the demapper (ERASE, ``eco.rst``) and is changed in metal only
-on the speed grade's routed database. This page lists what the top level has
-to do for the block to work as specified.
+on the speed grade's routed database. Release 5.0 delivers all seven again
+with two faults of the control logic mended (see Release 5.0 below). This
+page lists what the top level has to do for the block to work as
+specified.
+
+Release 5.0
+-----------
+
+Every revision of release 5.0 has the RTL of its earlier release with two
+mends in the control logic, which all seven carried (``design_review.rst``,
+rows H1 and H2):
+
+- One CONTROL write that changes the mode to 2K or 4K and sets ``enable``
+  after an 8K run now starts like any other start. Before, its first symbol
+  was cancelled against buffers of the 8K run and reached the demapper
+  about 29,000 cycles late with wrong words.
+- A CONTROL start and a ``bist_start`` edge that reach the clk domain in the
+  same cycle now give the start, and the edge is refused. Before, the write
+  completed without PSLVERR while the memory test ran and the canceller
+  stayed stopped.
+
+The base and the four derivatives were laid out again from synthesis with
+their own scripts and settings, and the three ECO revisions were made
+again by their scripts on the new databases: the CSI threshold on the
+base, the ID on that ECO revision, and ERASE in metal on the speed grade.
+Outlines, macro places, pins, pin order, supply pins, ports and IDs are
+those of the earlier releases, so each revision drops in for its earlier
+release. Every mask layer changes. The ID does not tell a release 5.0 block
+from an earlier one, so software that may meet an earlier block should
+keep to a start in two writes after a mode change (the fields with
+``enable`` clear, then ``enable``) and raise ``bist_start`` only while the
+canceller is stopped and no start is being written.
 
 Revisions
 ---------
@@ -54,15 +84,17 @@ Revisions
      - as release 4.0, then ``eco/erase.patch`` and
        ``eco/erase_tests.patch``, in ``build/fast_eco/src/``
    * - layout
-     - the scripts in ``flow/``, built in ``build/flow/``
+     - the scripts in ``flow/`` with release 1.0's pins
+       (``flow/pins_release_1_0.txt``), built in ``build/flow/``
      - ``eco/eco_layout.tcl`` on the routed base, built in ``build/eco/``
      - ``eco/eco_id_layout.tcl`` on ``build/eco/final.odb``, which it reads
        and never writes, built in ``build/eco_id/``
      - the scripts in ``flow/`` from synthesis, with those of ``lp/``, built
        in ``build/lp/``
      - the scripts in ``flow/`` from synthesis, with the settings and pin
-       script of ``compact/`` and the spares of ``lp/``, built in
-       ``build/compact/``
+       script of ``compact/``, release 3.0's pins
+       (``compact/pins_release_3_0.txt``) and the spares of ``lp/``, built
+       in ``build/compact/``
      - the scripts in ``flow/`` from synthesis at 9.114 ns, with the
        settings of ``compact/`` and ``fast/``, the pins of release 3.0's
        DEF and the spares of ``lp/``, built in ``build/fast/``
@@ -76,14 +108,14 @@ Revisions
      - ``build/compact/handoff/``
      - ``build/fast/handoff/``
      - ``build/fast_eco/handoff/``
-   * - sign-off configuration
-     - ``signoff/ici.toml`` (SIGNOFF PASS in runs 05 and 06)
-     - ``signoff/ici_eco.toml`` (SIGNOFF PASS in runs 05 and 06)
-     - ``signoff/ici_eco_id.toml`` (``runs/07_id_eco.rst``)
-     - ``signoff/ici_lp.toml`` (``runs/08_low_power.rst``)
-     - ``signoff/ici_compact.toml`` (``runs/09_compact.rst``)
-     - ``signoff/ici_fast.toml`` (``runs/10_fast.rst``)
-     - ``signoff/ici_fast_eco.toml`` (``runs/11_fast_eco.rst``)
+   * - sign-off configuration (release 5.0 in run 12)
+     - ``signoff/ici.toml``
+     - ``signoff/ici_eco.toml``
+     - ``signoff/ici_eco_id.toml``
+     - ``signoff/ici_lp.toml``
+     - ``signoff/ici_compact.toml``
+     - ``signoff/ici_fast.toml``
+     - ``signoff/ici_fast_eco.toml``
    * - offset 0x01C
      - not a register, any access completes with PSLVERR
      - THRESHOLD, RW, reset 0, [7:0] CSI threshold (unsigned)
@@ -118,7 +150,7 @@ Revisions
      - as the compact derivative
    * - cells
      -
-     - 169 added to the base (159 gates and 10 flops), none moved
+     - 170 added to the base (160 gates and 10 flops), none moved
      - those of the ECO revision of release 1.0, in the same places
      - a layout of its own, with the twelve macros where release 1.1 has
        them
@@ -126,7 +158,8 @@ Revisions
        street
      - a layout of its own, with the twelve macros where release 3.0 has
        them
-     - those of release 4.0, in the same places, 33 spare cells connected
+     - those of the speed grade, in the same places, 34 spare cells
+       connected
 
 The ports, pins, pin order and outline are the same in the first four
 revisions. The compact derivative has the same ports, on the same sides and
@@ -135,13 +168,11 @@ speed grade and its metal revision have exactly the compact derivative's.
 ``make check-handoff`` compares the views of both ECO revisions with those
 of the base, and the frozen check of each ECO revision holds them, with the
 TopMetal1 grid, to its start (the base for release 1.0, the release 1.0 ECO
-revision for release 1.1). The figures of the base and the release 1.0 ECO
-revision on this page come from run 05, and those of the release 1.1
-revision are in ``runs/07_id_eco.rst``. The frozen check of the low-power
-derivative starts at the release 1.1 DEF and holds its pins, pin order,
-outline, ports and TopMetal1 to it, and its grid equals the base's on every
-layer (``make check-grid-frozen``). Its figures are in
-``runs/08_low_power.rst``.
+revision for release 1.1). The frozen check of the low-power derivative
+starts at the release 1.1 DEF and holds its pins, pin order, outline, ports
+and TopMetal1 to it, and its grid equals the base's on every layer (``make
+check-grid-frozen``). The figures on this page are those of release 5.0,
+from run 12 (``runs/12_control_fixes.rst``).
 
 Software tells the revisions apart by ID and, where ID is 0x49434901, by an
 access to 0x01C, as ``interface.rst`` gives under ID.
@@ -200,12 +231,12 @@ a pitch of 100 um with 10 um between the VDD and the VSS strap of a pair,
 running north to south over the whole core: 39 of each, VDD from x = 49.08
 um and VSS from x = 63.08 um, the last pair at x = 3,849.08 and 3,863.08 um.
 The chip grid on TopMetal2 should reach every strap. On the 4K workload the
-compact derivative draws 19.24 mW, and its static drop with ideal supplies
-at all 39 pins of each rail is 0.033% (0.395 mV) on the worst rail.
+compact derivative draws 19.26 mW, and its static drop with ideal supplies
+at all 39 pins of each rail is 0.042% (0.50 mV) on the worst rail.
 
-Its eight scan chains hold 999, 1,001, 997, 1,001, 1,001, 1,001 and 998 flops
-on ``clk`` and 89 on ``pclk``, its 22 spare flops included; the shift is as
-for the other revisions (see Scan). Its figures are in ``runs/09_compact.rst``.
+Its eight scan chains hold 999, 1,001, 997, 1,001, 1,001, 999 and 1,000
+flops on ``clk`` and 89 on ``pclk``, its 22 spare flops included; the shift
+is as for the other revisions (see Scan). Its figures are those of run 12.
 
 Faster speed grade
 ------------------
@@ -225,48 +256,49 @@ balance its clock tree to the mean arrival from which the port budgets
 count. That is each rising-edge register's arrival midway between early and
 late, averaged over the registers (macros and clock gates left out), as the
 constraints take it, and the figures below are sign-off's, on its own
-extraction of the routed block (run 11):
+extraction of the routed block (run 12):
 
 .. list-table::
    :header-rows: 1
 
    * - ``clk`` mean arrival at the registers
-     - compact derivative, release 3.0
-     - faster speed grade, release 4.0
-     - speed grade with ERASE, release 4.1
+     - compact derivative
+     - faster speed grade
+     - speed grade with ERASE
    * - slow corner (1.08 V, 125 C)
-     - 2.620 ns
-     - 3.159 ns
-     - 3.161 ns
+     - 2.643 ns
+     - 3.194 ns
+     - 3.198 ns
    * - fast corner (1.32 V, -40 C)
-     - 1.125 ns
-     - 1.376 ns
-     - 1.377 ns
+     - 1.143 ns
+     - 1.397 ns
+     - 1.398 ns
    * - ``pclk``, slow and fast
-     - 0.788 ns, 0.339 ns
-     - 0.797 ns, 0.341 ns
-     - 0.797 ns, 0.342 ns
+     - 0.777 ns, 0.334 ns
+     - 0.795 ns, 0.343 ns
+     - 0.795 ns, 0.343 ns
 
 Two other figures can be met, and neither is the one to balance to. The
 flow's clock tree report (``make fast-clock-tree``) gives the late arrival,
 which the 5% OCV late derate lengthens, on the flow's nominal extraction:
-3.232 ns (3.158 to 3.359) at the slow corner and 1.425 ns at the fast one
-for release 4.0, and 2.671 ns and 1.176 ns for release 3.0. The midway
-figure on the flow's extraction is 3.042 ns and 1.336 ns. Sign-off's slow
-corner scales the wire capacitance by 1.12 (see Hand-off views), which makes
-the tree 0.11 ns slower there: the same midway figure on sign-off's
-extraction is 3.154 ns, within 5 ps of sign-off's 3.159 ns
-(``make fast-eco-clock-arrival`` gives all of them, for releases 4.0 and
-4.1, at both corners and on both extractions).
+3.252 ns at the slow corner (early 2.877 ns) and 1.434 ns at the fast one for
+the speed grade, whose midway figures on that extraction are 3.064 ns and
+1.347 ns. Sign-off's slow corner scales the wire capacitance by 1.12
+(see Hand-off views), which makes the tree slower there: the same midway
+figure on sign-off's extraction is 3.189 ns, within 5 ps of sign-off's
+3.194 ns
+(``make fast-eco-clock-arrival`` gives all of them, for the speed grade and
+its metal revision, at both corners and on both extractions).
 
 The port budgets count from the mean register arrival and not from the
 ``clk`` pin, and the Liberty models give every arc from the pin with the
-latency in it, on the flow's extraction. In the slow models ``clk`` to
-``eq_ready`` takes 3.90 ns against 3.42 ns in the compact derivative, and
-the inputs' setup and hold move with it. The chip should drive the block's
-``clk`` pin earlier by the change against release 3.0 (+0.539 ns slow,
-+0.251 ns fast), so that the registers inside see the clock when the
-neighbours' do and the budgets hold as signed off.
+latency in it, on the flow's extraction. In the slow models, at the
+smallest load and input slew, ``clk`` to ``eq_ready`` rises in 4.01 ns
+against 3.64 ns in the compact derivative, and the inputs' setup and hold
+move with it. The chip should drive the block's ``clk`` pin earlier by the
+change against the compact derivative (+0.551 ns slow, +0.254 ns fast), so
+that the registers inside see the clock when the neighbours' do and the
+budgets hold as signed off.
 
 The RTL differs from the compact derivative's in one place. The output FIFO
 prepares its next word without ``dm_ready``, which only selects and enables
@@ -277,34 +309,37 @@ register and port behaves as in the compact derivative.
 Metal revision of the speed grade
 ---------------------------------
 
-Release 4.1 is the speed grade changed in metal only. Its cells, their
-places, the filler cells, the clock tree, the pins, pin order, outline and
-TopMetal1 supply straps are those of release 4.0, held to release 4.0's
-final DEF by its frozen check. The GDS files of the two releases differ on
-these mask layers only (``make fast-eco-gds-layers``, run 11):
+Release 4.1 is the speed grade changed in metal only, and so is its
+release 5.0, on release 5.0's speed grade. Its cells, their places, the
+filler cells, the clock tree, the pins, pin order, outline and TopMetal1
+supply straps are those of the speed grade, held to its final DEF by the
+frozen check. The GDS files of the two differ on these mask layers only
+(``make fast-eco-gds-layers``, run 12):
 
 .. list-table::
    :header-rows: 1
 
    * - layers
-     - release 4.1 against release 4.0
+     - the metal revision against the speed grade
    * - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
      - changed (new masks)
    * - base layers (Activ, GatPoly, Cont, implants, NWell), Metal1, TopVia1,
        TopMetal1
      - unchanged
 
-The change connects 33 of the 264 spare cells (32 gates and one scan flop,
-listed in ``runs/11_fast_eco.rst``) and reroutes 95 nets. Every register
-and port behaves as in release 4.0 except that ID reads 0x49434906 and
-THRESHOLD has ERASE in bit 8 (``eco.rst``, ``interface.rst``). Software that
-never sets ERASE sees the outputs of release 4.0. Software that does must
-write THRESHOLD with bit 8 and the threshold together while the canceller
-is stopped, and write it again after every ``rst_n``.
+The change connects 35 of the 264 spare cells (34 gates and one scan flop,
+listed in ``runs/12_control_fixes.rst``) and reroutes 101 nets. Every
+register and port behaves as in the speed grade except that ID reads
+0x49434906 and THRESHOLD has ERASE in bit 8 (``eco.rst``,
+``interface.rst``). Software that never sets ERASE sees the outputs of the
+speed grade. Software that does must write THRESHOLD with bit 8 and the
+threshold together while the canceller is stopped, and write it again after
+every ``rst_n``.
 
-The scan chains are release 4.0's, with the ERASE flop in the place that its
-spare flop held, and the clock insertion is that of release 4.0 within 2 ps
-(see the table above). 231 spare cells stay unused for a later change.
+The scan chains are the speed grade's, with the ERASE flop in the place
+that its spare flop held, and the clock insertion is the speed grade's
+within 4 ps (see the table above). 229 spare cells stay unused
+for a later change.
 
 Hand-off views
 --------------
@@ -482,7 +517,7 @@ and all seven revisions have the same budgets in nanoseconds.
 
 Each delay counts from the clock as it reaches the registers of the block, at
 the mean arrival of the routed tree, and not from the clock pin. The latency
-of that tree was 2.62 ns at the slow corner in run 05.
+of that tree is 2.55 ns at the slow corner in the base (run 12).
 
 The equalizer ports are on the west edge and the demapper ports on the east
 edge, both on Metal3 and Metal5. APB, clocks, resets, BIST and scan are on the
@@ -498,11 +533,11 @@ with 10 um between the VDD and the VSS strap of a pair. TopMetal2 is left
 free for the chip grid, which joins the straps through TopVia2 where it
 crosses them.
 
-On the 4K workload the block draws 21.8 mW (run 05), the release 1.0 ECO
-revision 21.9 mW, the low-power derivative 19.2 mW (run 08) and the compact
-derivative 19.24 mW (run 09). The static drop inside the block in run 05 is 0.068%
-(0.82 mV) on VSS and 0.049% (0.59 mV) on VDD, with ideal supplies at all 43
-TopMetal1 pins of each rail. The 3% budget covers that drop and the drop of
+On the 4K workload the block draws 21.68 mW, the release 1.0 ECO revision
+21.73 mW, the low-power derivative 19.10 mW, the compact derivative
+19.26 mW and the speed grade 22.66 mW at 9.114 ns (run 12). The static drop
+inside the base is 0.056% (0.68 mV) on VSS and 0.045% (0.54 mV) on VDD,
+with ideal supplies at all 43 TopMetal1 pins of each rail. The 3% budget covers that drop and the drop of
 the chip grid to the pins together, so the chip may use the rest of it. This
 figure holds only if each strap is fed, so the chip grid on TopMetal2 should
 reach all of them.
@@ -562,10 +597,10 @@ is checked whole only on the chip GDS.
      - pass
      - pass
    * - DRC, extra rules of the kit
-     - pass, in a separate run
-     - pass, in a separate run
-     - pass, in a separate run
-     - pass, in a separate run
+     - not run on release 5.0 (passed on release 1.0)
+     - not run on release 5.0 (passed on release 1.0)
+     - not run on release 5.0 (passed on release 2.0)
+     - not run on release 5.0 (passed on release 3.0)
    * - density
      - not run
      - not run
@@ -587,14 +622,13 @@ is checked whole only on the chip GDS.
      - pass
      - pass
    * - static IR drop, worst rail
-     - 0.068% (0.82 mV)
-     - 0.068% (0.82 mV)
-     - 0.061% (0.73 mV)
-     - 0.033% (0.395 mV)
+     - 0.056% (0.68 mV)
+     - 0.056% (0.68 mV)
+     - 0.088% (1.06 mV)
+     - 0.042% (0.50 mV)
 
-The results are those of run 05 (``runs/05_closure.rst``), for the
-low-power derivative those of run 08 (``runs/08_low_power.rst``) and for the
-compact derivative those of run 09 (``runs/09_compact.rst``).
+The results are those of run 12 (``runs/12_control_fixes.rst``), apart
+from the extra DRC rules, which ran on the earlier releases' GDS.
 
 Scan
 ----
@@ -623,39 +657,39 @@ and has the chains of the release 1.0 ECO revision.
    * - 1
      - ``clk``
      - 996
-     - 996
+     - 997
      - 1,001
      - 1,001
    * - 2
      - ``clk``
      - 996
-     - 998
-     - 999
+     - 997
+     - 997
      - 997
    * - 3
      - ``clk``
      - 996
-     - 1,004
      - 999
+     - 1,001
      - 1,001
    * - 4
      - ``clk``
      - 996
-     - 996
+     - 1,001
      - 1,001
      - 1,001
    * - 5
      - ``clk``
      - 996
      - 996
-     - 1,003
      - 1,001
+     - 999
    * - 6
      - ``clk``
      - 996
      - 996
-     - 996
      - 998
+     - 1,000
    * - 7
      - ``pclk``
      - 87
@@ -663,12 +697,12 @@ and has the chains of the release 1.0 ECO revision.
      - 89
      - 89
 
-The lengths are those of run 05, traced in the final netlists by the scan
-shift checks. The ECO adds two flops to chain 2 and eight to chain 3. The
-derivative's chains are stitched anew by placement (run 08), and they hold
-its 22 spare flops, two in each spare group, so that a metal-only change
-that uses one keeps the block full scan. The compact derivative's chains are
-stitched the same way in its own placement (run 09).
+The lengths are those of release 5.0 (run 12), traced in the final DEFs.
+The ECO adds one flop to chains 1 and 2, three to chain 3 and five to chain
+4. The derivatives' chains are stitched anew by placement and hold their 22
+spare flops, two in each spare group, so that a metal-only change that uses
+one keeps the block full scan; the speed grade's hold 1,000, 1,002, 1,000,
+1,000, 1,000, 1,002 and 996 on ``clk`` and 89 on ``pclk``.
 
 To shift, the tester sets ``scan_mode`` and ``scan_en`` high and runs ``clk``
 and ``pclk`` at 25 MHz (40 ns). Chains 0 to 6 shift on ``clk`` and chain 7 on
