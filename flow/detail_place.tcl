@@ -5,10 +5,10 @@ load_stage spares
 # Scan stitching and spares loaded some outputs past the fanout limit.
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
-repair_design
+counted repair_design repair_design
 
 # Weak gates on long nets into the pin bands set the worst paths, so setup is repaired once here.
-repair_timing -setup -skip_pin_swap
+counted {repair_timing -setup} repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -43,14 +43,14 @@ if {[worst max] >= 0 && $hold_before >= $hold_floor && !$limits && $slew_margin 
     remove_fillers
     global_route -start_incremental
     if {$limits || $slew_margin > 0} {
-        repair_design -slew_margin $slew_margin
+        counted repair_design repair_design -slew_margin $slew_margin
     }
     if {[worst max] < 0} {
-        repair_timing -setup -setup_margin 0 -skip_pin_swap
+        counted {repair_timing -setup} repair_timing -setup -setup_margin 0 -skip_pin_swap
     }
     # A margin repair alone leaves hold alone unless it made an endpoint fall below the floor
     if {$slew_margin == 0 || $hold_before < $hold_floor || [worst min] < $hold_floor} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+        counted {repair_timing -hold} repair_timing -hold -hold_margin $eco_hold_margin
     }
     detailed_placement
 

@@ -96,6 +96,6 @@ port_band east_ports [list [expr {[$core xMax] - $port_depth}] [expr {[$lower yM
 
 global_placement -density $place_density
 estimate_parasitics -placement
-repair_design
+counted repair_design repair_design
 report_design_area
 save_stage global_place

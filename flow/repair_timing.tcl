@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 set before [lmap inst [$block getInsts] { $inst getName }]
 
 # A derivative may ask for margins on the electrical limits (repair_design_options)
-repair_design {*}[expr {[info exists repair_design_options] ? $repair_design_options : ""}]
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+counted repair_design repair_design {*}[expr {[info exists repair_design_options] ? $repair_design_options : ""}]
+counted {repair_timing -setup} repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 timing_summary setup
 
 # Hold, with extra margin at the SRAM inputs
@@ -23,13 +23,13 @@ foreach mode [dict keys $mode_sdc] {
     set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
 }
 set_mode func
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+counted {repair_timing -hold} repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 foreach mode [dict keys $mode_sdc] {
     set_mode $mode
     unset_clock_uncertainty -hold $sram_clock_pins
 }
 set_mode func
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+counted {repair_timing -setup} repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
 check_placement
 

@@ -138,6 +138,32 @@ proc save_stage {name} {
     write_db $::build_dir/$name.odb
 }
 
+# Runs a repair command and prints the cells it inserted and removed, and the tie cells among them,
+# by instance name, for the cell accounting (scripts/cell_accounting.py). The repair commands' own
+# summaries are not used for these counts: the setup repair's can differ from the cells that it
+# leaves, and repair_design's leaves out the tie cells that it inserts.
+proc counted {step args} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+    set result [uplevel 1 $args]
+    set inserted 0
+    set ties_inserted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            dict unset before $name
+            continue
+        }
+        incr inserted
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { incr ties_inserted }
+    }
+    set ties_removed [llength [lsearch -all -glob [dict values $before] sg13g2_tie*]]
+    puts "cells: $step: $inserted inserted, [dict size $before] removed;\
+        tie cells: $ties_inserted inserted, $ties_removed removed"
+    return $result
+}
+
 # Signal pins from a table of scripts/pin_table.py, which must name exactly the block's ports
 proc place_pins_from_table {path} {
     set table [dict create]

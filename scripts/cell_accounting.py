@@ -44,7 +44,7 @@ PLACED = [
 ]
 
 # Categories and log steps that only some levels have, left out where empty
-OPTIONAL = {"gate_balance", "loadless tree cells"}
+OPTIONAL = {"gate_balance", "loadless tree cells", "gate balance"}
 
 # Cells that the placed count leaves out
 EXCLUDED = [
@@ -63,21 +63,28 @@ REMOVED = [
 
 # Figures of the stage logs: stage, step and a pattern for each column
 # The patterns are OpenROAD's messages and the flow scripts' own lines. A figure whose message
-# is absent counts 0, which the checks below then catch where cells are missing.
+# is absent counts 0, which the checks below then catch where cells are missing. Cells inserted
+# and removed by the repair commands, and the tie cells among them, come from the flow's own
+# "cells:" lines (proc counted in flow/settings.tcl), which compare instance names before and
+# after each command; the setup repair's own summary can differ from the cells that it leaves, and
+# repair_design's leaves out its tie cells. Limits and resized cells come from the repair
+# commands' messages.
+def counted(step):
+    line = r"^cells: " + re.escape(step) + r": "
+    return [("inserted", line + r"(\d+) inserted"), ("removed", line + r"\d+ inserted, (\d+) removed"),
+            ("ties inserted", line + r".*; tie cells: (\d+) inserted"),
+            ("ties removed", line + r".*; tie cells: \d+ inserted, (\d+) removed")]
+
+
 REPAIR_DESIGN = [
     ("slew", r"RSZ-0034\] Found (\d+) slew violations"),
     ("fanout", r"RSZ-0035\] Found (\d+) fanout violations"),
     ("capacitance", r"RSZ-0036\] Found (\d+) capacitance violations"),
     ("long wires", r"RSZ-0047\] Found (\d+) long wires"),
-    ("inserted", r"RSZ-0038\] Inserted (\d+) buffers in"),
     ("resized", r"RSZ-0039\] Resized (\d+) instances"),
-]
-REPAIR_SETUP = [
-    ("removed", r"RSZ-0059\] Removed (\d+) buffers"),
-    ("inserted", r"RSZ-0040\] Inserted (\d+) buffers"),
-    ("resized", r"RSZ-0051\] Resized (\d+) instances"),
-]
-REPAIR_HOLD = [("inserted", r"RSZ-0032\] Inserted (\d+) hold buffers")]
+] + counted("repair_design")
+REPAIR_SETUP = [("resized", r"RSZ-0051\] Resized (\d+) instances")] + counted("repair_timing -setup")
+REPAIR_HOLD = counted("repair_timing -hold")
 ANTENNA_REPAIR = [("inserted", r"GRT-0015\] Inserted (\d+) diodes")]
 FILLERS = [("inserted", r"DPL-0001\] Placed (\d+) filler")]
 LOG_STEPS = [
@@ -90,22 +97,22 @@ LOG_STEPS = [
                                 ("ties", r"^spares: total: .*, (\d+) tie cells")]),
     ("detail_place", "repair_design", REPAIR_DESIGN),
     ("detail_place", "repair_timing -setup", REPAIR_SETUP),
-    ("detail_place", "hold repair", REPAIR_HOLD),
     ("cts", "port buffers", [("inserted", r"^port buffers: (\d+)")]),
     ("cts", "clock_tree_synthesis", [("inserted", r"CTS-0018\]\s+Created (\d+) clock buffers")]),
     ("cts", "loadless tree cells", [("removed", r"^loadless tree cells removed: (\d+)")]),
+    ("cts", "gate balance", [("removed", r"^gate balance: .*tree buffers removed: (\d+)")]),
     ("cts", "repair_clock_nets", [("long wires", r"RSZ-0047\] Found (\d+) long wires"),
                                   ("inserted", r"RSZ-0048\] Inserted (\d+) buffers in")]),
     ("repair_timing", "repair_design", REPAIR_DESIGN),
     ("repair_timing", "repair_timing -setup", REPAIR_SETUP),
-    ("repair_timing", "hold repair", REPAIR_HOLD),
+    ("repair_timing", "repair_timing -hold", REPAIR_HOLD),
     ("global_route", "macro diodes", [("inserted", r"^macro diodes: (\d+)")]),
     ("global_route", "repair_antennas", ANTENNA_REPAIR),
     ("detail_route", "repair_antennas", ANTENNA_REPAIR),
     ("fill", "filler_placement", FILLERS),
     ("eco_fix", "repair_design", REPAIR_DESIGN),
     ("eco_fix", "repair_timing -setup", REPAIR_SETUP),
-    ("eco_fix", "hold repair", REPAIR_HOLD),
+    ("eco_fix", "repair_timing -hold", REPAIR_HOLD),
     ("eco_fix", "repair_antennas", ANTENNA_REPAIR),
     ("eco_fix", "filler_placement", FILLERS),
 ]
@@ -346,12 +353,18 @@ def checks(counts, figures, synth_cells, placed):
     kept = sum(counts[key] for key, _, _ in PLACED[:3])
     category_sum = sum(counts[key] for key, _, _ in PLACED)
 
-    # Setup repair takes out buffers and inverters of every origin, and its count of removed
-    # buffers includes the synthesized cells that remove_buffers left.
+    # The repair commands take out buffers and inverters of every origin, and the synthesized
+    # cells among them are those that remove_buffers left. repair_design also gives each load of a
+    # tie cell its own, which the names count apart.
     repair_names = sum(counts[key] for key in ("slew", "capacitance", "fanout", "long_wire", "rebuffer", "hold"))
-    removed_by_setup = counts["removed_buffer"] + counts["removed_inverter"] - log_total(figures, "remove_buffers", "removed")
-    inserted = sum(log_total(figures, step, "inserted") for step in ("repair_design", "repair_timing -setup", "hold repair"))
-    setup_removed = log_total(figures, "repair_timing -setup", "removed")
+    removed_by_repair = counts["removed_buffer"] + counts["removed_inverter"] - log_total(figures, "remove_buffers", "removed")
+    repair_steps = ("repair_design", "repair_timing -setup", "repair_timing -hold")
+
+    def repair_total(column):
+        return sum(log_total(figures, step, column) for step in repair_steps)
+
+    repair_ties = repair_total("ties inserted") - repair_total("ties removed")
+    repair_net = repair_total("inserted") - repair_total("removed") - repair_ties
     fill_stage = "eco_fix" if figures[("eco_fix", "filler_placement", "inserted")] else "fill"
 
     return [
@@ -362,14 +375,17 @@ def checks(counts, figures, synth_cells, placed):
         ("remove_buffers (log) = synthesis buffers taken out (names)",
          log_total(figures, "remove_buffers", "removed"), counts["removed_buffer"]),
         ("port buffers (log) = port buffers (names)", log_total(figures, "port buffers", "inserted"), counts["port_buffer"]),
-        ("clock buffers created less loadless ones removed (log) = clock tree cells (names)",
-         log_total(figures, "clock_tree_synthesis", "inserted") - log_total(figures, "loadless tree cells", "removed"),
+        ("clock buffers created less loadless ones and those removed by gate balancing (log) = clock tree cells (names)",
+         log_total(figures, "clock_tree_synthesis", "inserted") - log_total(figures, "loadless tree cells", "removed")
+         - log_total(figures, "gate balance", "removed"),
          counts["clock_buffer"] + counts["clock_inverter"]),
         ("repair_clock_nets buffers (log) = clock wire repeaters (names)",
          log_total(figures, "repair_clock_nets", "inserted"), counts["clock_wire"]),
-        ("repair and hold buffers inserted less those removed by setup repair (logs) = "
-         "repair and hold cells less the synthesized cells that setup repair took out (names)",
-         inserted - setup_removed, repair_names - removed_by_setup),
+        ("cells inserted less cells removed by the repair commands, tie cells aside (logs) = "
+         "repair and hold cells less the synthesized cells that the repair commands took out (names)",
+         repair_net, repair_names - removed_by_repair),
+        ("tie cells inserted less those removed by the repair commands (logs) = tie cells, one for each load (names)",
+         repair_ties, counts["tie"]),
         ("spare gates with their tie cells (log) = spare gates and spare tie cells (names)",
          2 * log_total(figures, "spare gates, each with a tie cell", "inserted")
          + sum(log_total(figures, "spare groups", column) for column in ("gates", "flops", "ties")),
@@ -403,7 +419,7 @@ def log_rows(figures):
         found = ", ".join(f"{value[limit]:,} {limit}" for limit in LIMITS if value.get(limit))
         command = f"``{step}``" if re.match(r"[a-z]+_[a-z_]+( -\w+)?$", step) else step
         rows.append([stage, command] + [number(value[column]) if column in value else ""
-                                     for column in ("inserted", "removed", "resized")] + [found])
+                                     for column in ("inserted", "ties inserted", "removed", "resized")] + [found])
     return rows
 
 
@@ -467,7 +483,8 @@ def main():
         list_table(f"From {synth_file} to {def_file}, from instance names",
                    ["step", "cells", "function or implementation"], balance_rows),
         list_table("Cells inserted, removed and resized by stage, from the stage logs",
-                   ["stage", "step", "inserted", "removed", "resized or replaced", "limits broken (nets)"],
+                   ["stage", "step", "inserted", "tie cells among them", "removed", "resized or replaced",
+                    "limits broken (nets)"],
                    log_rows(figures)),
     ])
     text += (f"\n{synth_cells:,} synthesized - {removed:,} removed + {added:,} added = "
@@ -476,7 +493,9 @@ def main():
              "from instance names, LEF classes and the clock nets of the DEF, the third from the stage "
              "logs, which leave out steps with nothing to report. A repair buffer's name gives the kind "
              "of buffering, and setup repair uses the same names as ``repair_design``, so only the logs tell "
-             "which command inserted it. The logs count broken limits by net, not by buffer.\n")
+             "which command inserted it. The repair commands' inserted and removed cells are the flow's own "
+             "counts by instance name (``cells:`` lines); their limits and resized cells are the commands' "
+             "own figures. The logs count broken limits by net, not by buffer.\n")
     print(text)
     if args.rst:
         with open(args.rst, "w") as output:
