@@ -361,6 +361,15 @@ Checks of the faster speed grade
        log step of removed loadless cells were added
      - ``cells with no category`` (``u_sequencer.u_idle_gate.u_gate_balance0``)
        and ``clock buffers created ... 1,569 against 1,568``, FAIL, exit 1
+   * - ``scripts/cell_accounting.py`` (``cells:`` lines of the repair
+       commands, gate-balance removals, tie cells)
+     - copies of the speed grade's stage logs of release 5.0's layout: with
+       the ``tree buffers removed`` figures taken out of the cts log; with
+       the first ``cells: repair_timing -setup`` line taken out of the
+       repair_timing log; with global placement's tie count set to 0
+     - ``clock buffers created ... 1,664 against 1,662``; ``cells inserted
+       less cells removed ... 8,222 against 8,273``; that check and ``tie
+       cells inserted ... 0 against 1,593``; each FAIL, exit 1
 
 The speed grade's pins check (``scripts/check_pins.py`` inside its flow),
 its grid check against release 3.0 (``scripts/check_grid_frozen.py``,

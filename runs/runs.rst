@@ -160,3 +160,15 @@ have ideal clocks and estimated wires.
      - 950,693 (base) to 966,558 (speed grade); power 19.10 (low-power) to 22.66 mW
        (speed grade)
      - ``12_control_fixes.rst``
+   * - 13
+     - release 5.0's seven revisions rebuilt from a clean checkout of the
+       mended cell accounting (d2c6581), from run 12's sources: sign-off
+       figures equal to run 12's, all 84 steps of ``make signoff`` passed,
+       whole sign-off PASS
+     - as run 12
+     - 0
+     - as run 12
+     - 0 at detailed route
+     - 0
+     - as run 12
+     - ``13_cell_accounting.rst``
